@@ -1,0 +1,410 @@
+===============================
+Zafran-HPCE interface
+===============================
+
+This is what is seen at the ports and registers of ``hpce`` and of its partition ``hpce_partition``. Formats
+of frames and payload are given in the specification, sections Frame and code and Fold.
+
+Ports of hpce
+=============
+
+All signals are active high unless their name ends in ``_n`` or ``n``. Inputs and outputs on ``clk`` are
+registered at the block boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.5625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - ``client_valid``
+     - in
+     - 1
+     - ``clk``
+     - a payload beat is offered
+   * - ``client_ready``
+     - out
+     - 1
+     - ``clk``
+     - the beat is accepted when valid and ready are both 1
+   * - ``client_data``
+     - in
+     - 256
+     - ``clk``
+     - payload beat
+   * - ``client_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``line_valid``
+     - out
+     - 1
+     - ``clk``
+     - a line beat; high for 511 consecutive cycles a frame
+   * - ``line_first``
+     - out
+     - 1
+     - ``clk``
+     - first beat of a frame
+   * - ``line_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``line_data``
+     - out
+     - 256
+     - ``clk``
+     - line beat; zero while ``line_valid`` is 0
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``axi_aclk``
+     - AXI4-Lite slave, 12-bit byte address, 32-bit data; ``awprot`` and ``arprot`` are ignored
+   * - ``axi_aclk``
+     - out
+     - 1
+     -
+     - the AXI clock, ``clk`` divided by two
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI reset
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - JTAG
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - JTAG, changes on the falling edge of ``tck``
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 72
+     - ``clk``
+     - scan channels: 16p to 16p + 15 for partition p, 64 to 71 for the top
+
+Client stream
+-------------
+
+A beat transfers when ``client_valid`` and ``client_ready`` are both 1 at a rising edge of ``clk``.
+``client_valid`` must not wait for ``client_ready``. ``client_ready`` is low during ``rst_n``, while a short
+frame is padded, while the client FIFO is full, while a BIST run owns the block, and whenever accepting a beat
+could break the latency bound (specification, section Latency and pacing). A frame ends at ``client_last``.
+
+Line stream
+-----------
+
+``line_valid`` is high for exactly 511 consecutive cycles for each frame, with ``line_first`` on the first and
+``line_last`` on the last beat. There is no backpressure. While frames are ready, the next frame's first beat
+follows the previous frame's last beat in the next cycle. The last beat of every frame leaves within 2,300
+cycles of the frame's last client beat.
+
+Ports of hpce_partition
+=======================
+
+Every input and output is registered inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, already synchronized to ``clk``; acts synchronously
+   * - ``in_free``
+     - out
+     - 1
+     - a triangle is free and no fill is in progress
+   * - ``in_valid``
+     - in
+     - 1
+     - a payload beat of the frame being filled
+   * - ``in_last``
+     - in
+     - 1
+     - with the 474th beat of a frame
+   * - ``in_data``
+     - in
+     - 256
+     - payload beat
+   * - ``out_ready``
+     - out
+     - 1
+     - an encoded frame waits for its drain
+   * - ``out_start``
+     - in
+     - 1
+     - one-cycle pulse: drain the oldest encoded frame
+   * - ``out_valid``, ``out_first``, ``out_last``
+     - out
+     - 1
+     - line beat framing
+   * - ``out_data``
+     - out
+     - 256
+     - line beat; zero while ``out_valid`` is 0
+   * - ``bist_mode``
+     - in
+     - 1
+     - the SRAMs belong to the BIST port
+   * - ``bist_ce``, ``bist_we``
+     - in
+     - 1
+     - BIST command: access, write
+   * - ``bist_addr``
+     - in
+     - 8
+     - BIST address
+   * - ``bist_data``
+     - in
+     - 1
+     - pattern bit, written to all 128 bits and expected on a checked read
+   * - ``bist_check``
+     - in
+     - 1
+     - with a read: compare the read data with ``bist_data``
+   * - ``bist_clear``
+     - in
+     - 1
+     - clear the sticky fail bits
+   * - ``bist_fail``
+     - out
+     - 8
+     - sticky fail bit 4t + k of triangle t, bank k
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - scan chains
+
+A frame is exactly 474 beats, with ``in_last`` on the last one, and beats may have gaps. The top starts a frame
+to a partition only while its ``in_free`` is 1. After ``out_start`` the partition sends 511 beats on consecutive
+cycles, starting a fixed number of cycles after the pulse that is the same for every partition, so the top can
+start the next drain 511 cycles after the previous one.
+
+Registers
+=========
+
+The registers are on the AXI4-Lite port, at byte offsets of a 4 KiB window. Counters count in the ``clk``
+domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x48504345
+   * - 0x004
+     - CONFIG
+     - RO
+     - bits 3:0 lanes per partition (4), bits 7:4 partitions (4), bits 31:16 D_FIXED (1,600); reads
+       0x06400044
+   * - 0x008
+     - CONTROL
+     - RW
+     - bit 0 CLEAR_COUNTERS: writing 1 (with ``wstrb[0]``) clears FRAMES_IN, FRAMES_OUT, SHORT_FRAMES and
+       LONG_FRAMES; reads as 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - bit 0 BIST busy, bit 1 BIST done, bit 2 BIST pass, bit 3 ``test_mode``, bit 4 ``client_ready``; done and
+       pass are cleared when a run starts, and pass is set together with done
+   * - 0x010
+     - FRAMES_IN
+     - RO
+     - frames committed to the FIFO (a short frame counts after its padding)
+   * - 0x014
+     - FRAMES_OUT
+     - RO
+     - frames sent on the line
+   * - 0x018
+     - SHORT_FRAMES
+     - RO
+     - frames completed with zero beats, counted at the short ``client_last`` or at a BIST timeout
+   * - 0x01C
+     - LONG_FRAMES
+     - RO
+     - frames whose beats past the 474th were discarded, counted once a frame
+   * - 0x020
+     - BIST_FAIL_LO
+     - RO
+     - sticky fail bits of SRAMs 0 to 31
+   * - 0x024
+     - BIST_FAIL_HI
+     - RO
+     - bits 3:0 sticky fail bits of SRAMs 32 to 35
+   * - 0x028
+     - BIST_CYCLES
+     - RO
+     - ``clk`` cycles of the last BIST run, 16 bits, stops at 65,535
+   * - 0x02C
+     - SCRATCH
+     - RW
+     - 32 bits with no function
+
+SRAM n is triangle t, bank k of partition p for n = 8p + 4t + k. SRAM 32 + 2b + h of the client FIFO is bank b,
+half h (h = 0 holds bits 127 to 0).
+
+Writes honour ``wstrb``. A read or write of an unmapped offset, and a write to a read-only register, give
+SLVERR and have no effect (a read returns 0). The read and write channels are independent, and the write
+address and data may arrive in either order. Each channel takes one access at a time: ``awready`` and
+``wready`` stay low until the write response is taken, and ``arready`` until the read data is taken. A write
+takes effect in the cycle after both its address and data are held, and ``bvalid`` follows. When a read and a
+write of the same register are accepted in the same cycle, the read returns the value from before the write.
+Address bits 1:0 are ignored.
+
+TAP
+===
+
+The instruction register is 4 bits and captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0b0001, the default after reset
+     - 32 bits, 0x14850001
+   * - BIST
+     - 0b1000
+     - 40 bits
+   * - SCAN_MODE
+     - 0b1001
+     - 1 bit, ``test_mode``
+   * - BYPASS
+     - 0b1111 and every unused code
+     - 1 bit, captures 0
+
+The IDCODE holds version 1, part number 0x4850 and a manufacturer field of 0 that is set at chip integration.
+Data registers shift least significant bit first. Instruction and data registers update on the rising edge of
+``tck`` that leaves Update-IR or Update-DR. ``tdo`` is 0 outside the Shift states.
+
+The BIST data register captures busy in bit 0, done in bit 1, pass in bit 2, 0 in bit 3 and the 36 fail bits
+in bits 39 to 4. Pass and the fail bits read as 0 until done is 1. Its bit 0 is the run request when updated,
+and a run starts on each change of the updated bit from 0 to 1 that arrives while no run is in progress. The
+SCAN_MODE register sets ``test_mode`` when updated and captures its current value. Test-Logic-Reset, reached
+by ``trst_n`` or by TMS, clears SCAN_MODE and the BIST request and selects IDCODE.
+
+BIST run
+========
+
+A run proceeds as follows:
+
+1. The request crosses into ``clk`` and BIST busy is set.
+2. ``client_ready`` falls after the next ``client_last``. If no frame boundary comes within 4,096 cycles, the
+   frame in progress is closed as a short frame.
+3. The controller waits until the client FIFO is empty, every committed frame has left the line and every
+   partition reports ``in_free``, and then 16 cycles more.
+4. The fail bits are cleared in one cycle with ``bist_mode`` set, and March C- runs on all 36 SRAMs at once
+   for 2,560 cycles.
+5. After 64 cycles for the last results, ``bist_mode`` is cleared and the FIFO pointers are reset. The
+   partitions clear their triangle states and accumulators while ``bist_mode`` is set.
+6. 32 cycles later done is set, and pass is set when no fail bit is set. BIST_CYCLES holds the cycles from
+   step 1 to step 6.
+
+An idle block completes a run in 2,676 cycles.
+
+When step 2 closed a frame early, the client beats after the run are discarded up to and including the next
+``client_last``, and the client's frame alignment returns there.
+
+Resets
+======
+
+Each reset can be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset.
+At power-up, ``rst_n`` and ``axi_aresetn`` must be low together for at least four ``clk`` cycles, which starts
+the clock divider, and the TAP must be reset by ``trst_n`` or by five cycles of TMS high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_n``
+     - Every ``clk``-domain state returns to idle: client interface, FIFO, distributor, partitions, sequencer,
+       BIST controller and counters. Frames in flight are lost, and ``line_valid`` is 0 from the first edge
+       of ``clk`` in reset. ``client_ready`` is 0 from the assertion of ``rst_n`` to its release. The first
+       client beat after reset starts a new frame. A BIST run in progress is aborted and its result cleared.
+       The AXI registers keep their values, and ``axi_aclk`` keeps running with full phases.
+   * - ``axi_aresetn``
+     - The AXI slave and CONTROL and SCRATCH return to their reset values. An access in progress is dropped
+       without a response, and a write that was held but not yet done has no effect. ``awready``, ``wready``,
+       ``arready``, ``bvalid`` and ``rvalid`` fall at the assertion and stay 0 during reset. Traffic is not
+       affected.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and ``test_mode`` and the BIST request are
+       cleared. A BIST run in progress runs to its end, and its result stays readable.
+
+Contention
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that can meet
+     - outcome
+   * - client FIFO bank
+     - a write and a read of one bank in one cycle
+     - the write wins and the read waits one cycle
+   * - partition SRAM bank
+     - the units of one triangle
+     - cannot meet: a triangle belongs to one unit at a time, and the lanes' phases are permutations of the
+       banks
+   * - SRAMs
+     - BIST and traffic
+     - cannot meet: BIST starts only with the block empty
+   * - register
+     - an AXI read and write in one cycle
+     - the read returns the old value
+   * - TAP and AXI
+     - BIST status read by both
+     - both see the same value

@@ -1,0 +1,487 @@
+=====================================
+Zafran-HPCE encoder specification
+=====================================
+
+Zafran-HPCE is the half-product code encoder of one 400G port of a 1.6T short-reach optical DSP. It takes
+payload from the framer as a 256-bit valid/ready stream at 1.5625 GHz and sends encoded frames to the transmit
+DSP as a 256-bit stream, one frame of 130,816 bits every 511 cycles. The block is built in ASAP7 as two levels:
+the top ``hpce`` and the hardened partition ``hpce_partition``, which is placed four times. The ports,
+registers and test access are specified in the interface specification. This document gives the frame format,
+the data flow, the timing budgets, the floorplan and the test architecture.
+
+Frame and code
+==============
+
+A frame is a symmetric 512 x 512 binary array A with a zero diagonal, with rows r and columns c numbered from
+0. Every row is a codeword of the extended BCH(512,493) code. Columns 0 to 492 carry information, columns 493
+to 510 the 18 parity bits of the two-error-correcting BCH(511,493) code, and column 511 the overall parity, so
+that every row has even weight.
+
+The code is defined over GF(2^9) with the primitive polynomial p(x) = x^9 + x^4 + 1. Its generator is the
+product of the minimal polynomials of alpha and alpha^3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - polynomial
+     - value
+     - hexadecimal
+   * - m1(x)
+     - x^9 + x^4 + 1
+     - 0x211
+   * - m3(x)
+     - x^9 + x^6 + x^4 + x^3 + 1
+     - 0x259
+   * - g(x)
+     - x^18 + x^15 + x^12 + x^10 + x^8 + x^7 + x^6 + x^3 + 1
+     - 0x495C9
+
+Column c of a row is the coefficient of x^(510-c) in the row's code polynomial. Encoding is systematic: the
+parity polynomial is the information polynomial times x^18, modulo g(x). Its coefficient of x^17 is column
+493 and its coefficient of x^0 is column 510. Column 511 is the XOR of columns 0 to 510.
+
+Parity vectors
+--------------
+
+The code is linear, so the parity of a row is the XOR of a fixed 19-bit vector h(c) over every information
+column c whose bit is set. Bit k of h(c) belongs in column 493 + k. For k from 0 to 17 it is the coefficient
+of x^(17-k) in x^(510-c) mod g(x), and bit 18 is the inverse of the XOR of bits 0 to 17. The parity vector of
+row r is written P(r). For the columns 493 to 511, h(c) is defined as zero.
+
+Information and corner
+----------------------
+
+The information region is the upper triangle of rows and columns 0 to 492 (r < c <= 492), which is 121,278
+bits a frame. Rows 0 to 492 have only client bits in their information columns, by symmetry. Rows 493 to 511
+are the corner rows. Their information bits are the parity bits of the other rows, because A[493+k][c] =
+A[c][493+k] is bit k of P(c). Their parity follows from these, so the 19 x 19 corner square is
+
+    A[493+k][493+m] = XOR over c <= 492 of P(c)[k] AND h(c)[m].
+
+The square is symmetric and has a zero diagonal, because A is symmetric with a zero diagonal and every row's
+parity is linear in the row. The whole array therefore consists of codewords in every row and every column.
+
+Payload order
+-------------
+
+The information bits are carried in fold order (see Fold): word w from 0 to 255, and inside a word its
+information positions in ascending order. Word w has the information positions 19 to 492 without position w
+(473 bits) when w >= 19, and the positions w + 1 to 492 (492 - w bits) when w < 19. Payload bit n is bit
+n mod 256 of client beat n / 256. A frame is 474 beats. The last beat carries 190 bits in its bits 0 to 189,
+and its bits 190 to 255 are ignored.
+
+Line order
+----------
+
+A frame leaves as its 130,816 stored bits in word order (w from 0 to 255), each word as its positions 0 to 511
+in ascending order without position w, which is 511 bits a word. Stream bit s is bit s mod 256 of line beat
+s / 256. A frame is exactly 511 beats. The first beat is marked by ``line_first`` and the last by
+``line_last``.
+
+Fold
+====
+
+Only the 130,816 bits above the diagonal are stored, in 256 words of 512 bits. Word w holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position p
+     - content
+   * - p > w
+     - A[w][p], the segment of row w
+   * - p = w
+     - 0 (unused)
+   * - p < w
+     - A[511-w][511-p], the segment of row 511 - w, mirrored
+
+Every element above the diagonal is stored exactly once, and every bit-to-row mapping is a fixed wire. The
+parity of row w lies at positions 493 to 511 of word w, and the parity of row 511 - w (or, for w < 19, its
+corner segment) at positions 0 to 18.
+
+A word is split into four 128-bit chunks. Chunk k holds positions 128k to 128k + 127, with position 128k + i at
+bit i, and is stored in SRAM bank k of a triangle at address w. Viewed as 4 x 4 blocks of 128 x 128 bits, each
+bank and half of the word range holds one block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - words 0 to 127
+     - words 128 to 255
+   * - 0
+     - (0,0) with p > w, and (3,3) mirrored with p < w
+     - (2,3) mirrored
+   * - 1
+     - (0,1)
+     - (1,1) with p > w, and (2,2) mirrored with p < w
+   * - 2
+     - (0,2)
+     - (1,2)
+   * - 3
+     - (0,3)
+     - (1,3)
+
+Partition
+=========
+
+A partition encodes every fourth frame. It holds two triangles (T0 and T1) of four banks each, eight
+``fakeram_256x128`` in all. Each triangle passes through these states, and the two triangles are used in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - unit
+     - cycles
+   * - free
+     -
+     -
+   * - filling
+     - fold writer
+     - 474 beats, paced by the client
+   * - pass
+     - row lanes
+     - 512 plus pipeline
+   * - write-back
+     - write-back and corner unit
+     - 512 plus pipeline
+   * - encoded
+     - waits for the output sequencer
+     -
+   * - draining
+     - drain
+     - 511
+
+Frames are encoded and drained in the order in which they arrive. While one triangle fills, the other can be
+in any later state.
+
+Fold writer
+-----------
+
+The fold writer unpacks the 474 beats of a frame into 256 words in payload order. It inserts a zero at the
+diagonal position and zeros at the parity positions (0 to 18 and 493 to 511), and writes whole words to all
+four banks of the filling triangle. The parity positions therefore hold zeros during the pass.
+
+Row work
+--------
+
+Each row lane owns one block row, which is 128 rows and an accumulator of 19 bits for each of them. A 128-bit
+read is used in two ways.
+
+* Folded-row read: the 128 bits are row bits of one row, and the lane's BCH network adds their parity into
+  that row's accumulator.
+* Transposed column read: bit i is a column of another row, because A is symmetric. The lane XORs h(j) into
+  the accumulator of every row whose bit is set, where j is the row of the word that was read.
+
+A lane reads the four blocks of its block row. Blocks right of the diagonal are folded-row reads, blocks left
+of it are transposed reads of the stored block (j,i), and the diagonal block is both, masked at the diagonal.
+That is 512 reads for each block row. The reads of a lane fall unevenly on the banks, so the pass follows a
+fixed table of four phases of 128 cycles. Each phase is a permutation of the banks, so two lanes never ask for
+one bank in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+   * - A
+     - (0,0) bank 0
+     - (1,0) bank 1
+     - (2,0) bank 2
+     - (3,0) bank 3
+   * - B
+     - (0,3) bank 3
+     - (1,2) bank 2
+     - (2,2) bank 1
+     - (3,2) bank 0
+   * - C
+     - (0,1) bank 1
+     - (1,3) bank 3
+     - (2,1) bank 2
+     - (3,3) bank 0
+   * - D
+     - (0,2) bank 2
+     - (1,1) bank 1
+     - (2,3) bank 0
+     - (3,1) bank 3
+
+Block (i,j) with i > j is the transposed read of the stored block (j,i). Because the parity positions hold
+zeros during the pass, no row needs another row's result and the order of the reads within a phase is free.
+After the pass, every row below 493 holds its final parity P(r).
+
+The sizing parameter ``LANES`` of ``hpce_partition`` is 4. The design is built and verified at 4 only, and an
+assertion stops simulation at any other value. The pass takes 518 cycles from its start to the start of the
+write-back: 512 reads and 6 cycles of pipeline.
+
+Write-back and corner
+---------------------
+
+The write-back unit writes the parities into the triangle by read-modify-write, because the SRAM has no bit
+mask. Banks 3 and 0 work in parallel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - words, in order
+     - content
+   * - 3
+     - 0 to 255
+     - P(w) of row w, bit k at chunk bit 109 + k
+   * - 0
+     - 255 down to 19
+     - P(511-w) of row 511 - w, bit k at chunk bit 18 - k
+   * - 0
+     - 18 down to 1
+     - corner segment, chunk bits 0 to w - 1 only
+
+That is 256 and 255 read-modify-writes of two cycles each, so the write-back takes 514 cycles including its
+pipeline. The accumulators of each lane rotate by one row every two cycles during the write-back, and the
+corner unit takes two rows a cycle from their heads. The corner is complete after about 258 cycles, well before
+bank 0 reaches word 18 at cycle 476. The rotation shifts in zeros, so the accumulators are clear for the next
+pass.
+
+Drain
+-----
+
+On ``out_start`` the drain reads the words in order, all four banks at one address, removes position w and
+packs the 511 remaining bits of each word into 256-bit beats in line order. The drain reads 512 bits for each
+511 that it sends, so its reads run ahead of the beats. The first beat leaves 8 cycles after ``out_start`` at
+the partition's pins, and the 511 beats follow without a gap.
+
+Top
+===
+
+Client interface
+----------------
+
+A frame ends at ``client_last``. A frame with fewer than 474 beats at ``client_last`` is completed with zero
+beats, during which ``client_ready`` is low, and is counted as a short frame. The beats after the 474th up to
+``client_last`` are discarded with ``client_ready`` high, and the frame is counted as a long frame. The first
+beat after a reset starts a new frame, so that alignment returns at the next ``client_last`` after any
+disturbance.
+
+Client FIFO
+-----------
+
+The client FIFO holds one frame: 512 entries of 256 bits in four SRAMs, as two banks of two SRAMs. Even
+entries are in bank 0 and odd entries in bank 1. A write and a read of the same bank in one cycle collide at
+even occupancy. The write wins and the read waits one cycle, which makes the occupancy odd again, so the FIFO
+sustains one beat a cycle in and out. Entry e is at address e / 2 of bank e mod 2, and each bank is two SRAMs
+side by side (bits 127 to 0 and 255 to 128).
+
+Distributor and output sequencer
+--------------------------------
+
+The distributor deals whole frames round-robin: frame n goes to partition n mod 4, once that partition reports
+a free triangle on ``in_free``. The frame bus is broadcast to all four partitions with a separate valid for
+each, and is pipelined along the spine. The output sequencer starts the drains in frame order, back to back, so
+that the line carries 511 beats a frame without a gap while frames are ready. The partitions' output buses are
+combined by OR, because a partition drives zeros while it does not drain, and every partition has the same
+pipeline depth to the line pins.
+
+Latency and pacing
+------------------
+
+The line has no backpressure, so the latency bound is kept at the input. The bound is that a frame's last line
+beat leaves within 2,300 cycles of its last client beat.
+
+A frame that finds the line free has a fixed latency D from the cycle in which its 474th beat is written
+into the client FIFO (its commit) to its last line beat. It is made of the FIFO and bus pipelines, the pass,
+the write-back, the drain's 511 beats and the output pipeline, and measures 1,574 cycles for partitions 0
+and 2 and 1,575 for partitions 1 and 3, which take the frame bus one stage later. A frame that finds
+the line busy waits for the frames before it, each of which occupies the line for 511 cycles.
+
+The client interface keeps the line backlog B, the number of cycles until the line will have sent every
+committed frame. B falls by one every cycle down to 0, and at a commit it becomes max(B + 510, D_FIXED), with
+D_FIXED = 1,600 as a bound on D. A frame committed with backlog B therefore leaves no later than
+max(B + 510, D_FIXED) + 1 cycles after its last beat. To keep that within 2,300 cycles, a beat that can be the
+last of a frame is accepted only while B <= 1,787, and only while B <= 1,277 when another commit is already in
+flight. ``client_ready`` is registered. Its next value is computed from the registered state and from the
+current ``client_valid`` and ``client_last`` at the port, so that ``client_ready`` falls in the cycle after a
+short last beat and a one-beat frame cannot queue behind two paddings. Beats past the 474th, which are
+discarded, are accepted without the backlog condition. Padding adds at most 476 cycles to a short frame, which
+then leaves within D_FIXED + 476 = 2,076 cycles.
+
+At a sustained client rate, B settles near 1,787 and the client is held to one frame every 511 cycles, the line
+rate. A burst after an idle period is accepted at one beat a cycle until the backlog builds up.
+
+Two triangles in each partition are enough. A triangle holds a frame for its fill, pass, write-back, waiting
+time and drain, about 2,100 cycles at line rate, and is needed again four frames later. With the backlog
+bounded as above, the frame eight frames earlier has always left the line before the next frame for the same
+triangle starts to fill.
+
+Size and outline
+================
+
+The first synthesis gave 70,058 cells for a partition at LANES = 4 and 9,796 for the top's own logic, about
+290,000 cells for the block against the 324,000 of the first estimate. LANES is at the top of its accepted
+range, so the planned size is the measured one: about 66,000 cells a partition and 10,000 at the top. No logic
+was added to reach a size.
+
+A partition holds about 12,400 um2 of cells after scan insertion and repair, and 11,400 um2 of SRAMs and taps.
+At 62% utilization that needs a core of 38,400 um2, which is 229.5 x 167.7 um. The top is two partitions and
+the plain channel wide, and two partitions, the spine and a routing corridor under the south row high. The
+west and east strips take the rest of the width that the 1.5:1 ratio gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - partition die
+     - 231.66
+     - 169.83
+     - 0.0393
+   * - top die
+     - 592.92
+     - 395.28
+     - 0.2344
+
+The RTL is frozen from the first full layout pass on. A later change to it needs a reason from a report, a
+review or a failing test, and is recorded with that reason.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk``
+     - port ``clk`` at the southwest corner
+     - 640 ps, 10 ns in shift
+   * - ``axi_clk``
+     - divide-by-two register at the top, forwarded on ``axi_aclk``
+     - 1,280 ps
+   * - ``tck``
+     - port ``tck``, asynchronous
+     - 20 ns
+
+``axi_clk`` is derived from ``clk`` with a fixed phase, so paths between the two domains are synchronous and
+are timed. Only the TAP's ``tck`` domain is asynchronous. The test and BIST requests cross from ``tck`` into
+``clk`` through two-stage synchronizers, and the BIST status crosses back as held data qualified by a
+synchronized flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect
+   * - ``rst_n``
+     - ``clk`` at both levels
+     - asserted asynchronously, released through a synchronizer at the top; the partitions get it
+       synchronized
+   * - ``axi_aresetn``
+     - ``axi_clk``
+     - AXI slave and control registers
+   * - ``trst_n``
+     - ``tck``
+     - TAP
+   * - power-on
+     - divide-by-two register
+     - asserted only while ``rst_n`` and ``axi_aresetn`` are both low, through a ``clk`` synchronizer of its
+       own, so that ``axi_clk`` and ``axi_aclk`` keep full phases through either reset alone
+
+While ``test_mode`` is 1, the reset wrappers pass the reset ports straight through instead of the synchronizer
+outputs, so that shifting a pattern through a synchronizer cannot reset the chains. The outcome of each reset
+alone in mid-traffic is given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held
+     - clocks
+   * - func
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+     - ``clk``, ``axi_clk``, ``tck``
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``clk`` at 10 ns; the AXI domain is clocked by ``clk`` through the test clock mux
+   * - capture
+     - ``test_mode`` 1, ``scan_en`` 0
+     - ``clk``, and ``axi_clk`` at speed
+   * - mbist
+     - ``bist_mode`` 1
+     - ``clk``, ``axi_clk``, ``tck``
+   * - jtag
+     - ``test_mode`` 0, ``scan_en`` 0, TAP registers free
+     - ``clk``, ``axi_clk``, ``tck``
+
+The partition has the modes func, shift, capture and mbist. The AXI domain's test clock mux selects on
+``scan_en``: ``clk`` in shift and the divided clock in capture. The divide-by-two register is left off the
+chains and held cleared while ``scan_en`` is 1. ``scan_en`` changes only while ``clk`` is stopped low, so the
+first capture pulse gives the AXI domain a known edge.
+
+Test
+====
+
+Scan
+----
+
+Every register is on a scan chain except the TAP's registers, the divide-by-two register and the synchronizers
+that carry ``test_mode`` and the BIST request into ``clk``. These set and hold the test mode, so shifting must
+not change them. Muxed-D scan flops are used. The clock gates' test enable is ``scan_en``, so the gates are
+open in shift and follow their functional enables in capture, and a fault in an enable is seen by the
+patterns. Each partition instance has 16 chains and the top has 8, for the tester's 72 channels (channels
+16p to 16p + 15 belong to partition p, 64 to 71 to the top). Each chain is within 2% of its group's mean
+length and is stitched in placement order with no flop-to-flop hop over 25 um. A lockup latch ends every
+partition chain before its ``scan_out`` pin, and sits wherever a top chain passes between clock branches.
+
+Memory BIST
+-----------
+
+One controller at the top runs March C- on all 36 SRAMs at once through a broadcast command bus. Each SRAM
+wrapper compares its own read data and keeps a sticky fail bit. The elements are up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), which is ten operations a word and 2,560 cycles for all
+SRAMs.
+
+The fold writer and the drain cannot wait, so BIST never shares an SRAM with traffic. A run requested through
+the TAP stops the client at the next frame boundary, or after 4,096 cycles of waiting, when the frame in
+progress is closed as a short frame. The controller then waits until the FIFO and every triangle are empty and
+the line is idle, takes the SRAMs through the mux in each wrapper, runs March C-, and releases them with the
+FIFO and triangle states cleared. The run takes about 2,600 cycles plus the time for the frames in flight to
+leave, and at most 20,000 cycles.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 state machine with the instructions IDCODE (the default), BYPASS, BIST and SCAN_MODE.
+It has no boundary-scan register, because the block has no pads.
+
+Floorplan and clocking
+======================
+
+The outline is 1.5:1, set by the block's slot beside the framer. The partitions stand in a 2 x 2 grid. The
+client FIFO and the distributor sit in a west strip with the client pins along the west edge, and the
+sequencer and the line pins sit in an east strip. A horizontal spine between the partition rows carries the
+frame bus and the combined output of the west partitions eastward, and holds the registers, the TAP and the
+BIST controller. The vertical channel between the partition columns is a plain channel of at most 12 um. The
+south row of partitions is mirrored so that its pins face the spine. AXI, JTAG and scan pins are on the south
+edge, and the clock pin at the southwest corner.
+
+In a partition, the eight SRAMs stand in a row along the edge opposite the pins, as four face-to-face pairs
+{T0 bank k, T1 bank k}, so that the pins of a pair face the column between them. Bank k's arbiter, request
+registers, write mux and BIST comparator sit in that column. The lanes fill the band between the SRAM row and
+the pin edge, with the fold writer on the west side and the drain on the east side.
+
+The clock runs from the southwest corner north through the west strip and east along the spine to a root at
+the centre, then in balanced branches to the four partition clock pins and the top's registers. The insertion
+delay is at most 645 ps (765 ps to the divided clock's registers), and the skew at most 60 ps within a
+partition and 120 ps across partitions.
+
+Power enters from M9 bumps at a 50 um pitch. Each level has M1 and M2 rails and M5 and M6 straps, and the
+partition's supply pins are its M6 straps. The top adds M7 straps that land on the partitions' M6 and an M8 and
+M9 mesh. The IR-drop limit of 3% at 1.25 times peak power is 2.4% at the workload's power, shared as 1.9% for
+the top and 0.5% for the partition.
