@@ -1,0 +1,1851 @@
+`timescale 1ns/1ps
+
+module hpce_tb;
+
+  import hpce_ref_pkg::*;
+
+  localparam int LATENCY_LIMIT = 2300;
+  localparam int BIST_LIMIT = 20000;
+  localparam int BIST_WAIT_LIMIT = 4096;
+  localparam int IDLE_BIST_CYCLES = 2676;
+  localparam int RING = 16;
+  localparam int VECTOR_FRAMES = 3;
+  localparam int AXI_TIMEOUT = 200;
+  localparam int MAX_REPORTS = 25;
+  localparam real AXI_SKEW = 0.1;
+  localparam real TCK_HALF_HIGH = 10.007;
+  localparam real TCK_HALF_LOW = 10.006;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_CONTROL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_FRAMES_IN = 12'h010;
+  localparam logic [11:0] REG_FRAMES_OUT = 12'h014;
+  localparam logic [11:0] REG_SHORT_FRAMES = 12'h018;
+  localparam logic [11:0] REG_LONG_FRAMES = 12'h01C;
+  localparam logic [11:0] REG_BIST_FAIL_LO = 12'h020;
+  localparam logic [11:0] REG_BIST_FAIL_HI = 12'h024;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h028;
+  localparam logic [11:0] REG_SCRATCH = 12'h02C;
+
+  localparam logic [31:0] ID_VALUE = 32'h48504345;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14850001;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST = 4'b1000;
+  localparam logic [3:0] IR_SCAN_MODE = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic client_valid;
+  logic client_last;
+  logic [255:0] client_data;
+  logic client_ready;
+  logic line_valid;
+  logic line_first;
+  logic line_last;
+  logic [255:0] line_data;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic axi_aclk;
+  logic axi_aresetn;
+  logic tck;
+  logic tms;
+  logic tdi;
+  logic trst_n;
+  logic tdo;
+  logic scan_en;
+  logic [71:0] scan_in;
+  logic [71:0] scan_out;
+
+  hpce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .client_valid(client_valid),
+    .client_last(client_last),
+    .client_data(client_data),
+    .client_ready(client_ready),
+    .line_valid(line_valid),
+    .line_first(line_first),
+    .line_last(line_last),
+    .line_data(line_data),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .axi_aclk(axi_aclk),
+    .axi_aresetn(axi_aresetn),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test;
+  real clk_period;
+  int errors = 0;
+  longint cycle = 0;
+  bit started = 1'b0;
+  bit verbose;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_REPORTS) begin
+      $display("BENCH FAIL at %0.3f ns, cycle %0d, %s: %s", $realtime, cycle, test, message);
+    end
+  endtask
+
+  // clocks
+  initial begin
+    clk_period = 0.64;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #(TCK_HALF_LOW);
+      tck = 1'b1;
+      #(TCK_HALF_HIGH);
+      tck = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // scoreboard
+  beat_t expected_line [RING][LINE_BEATS];
+  longint expected_seq [RING];
+  int ring_head;
+  int ring_count;
+  longint next_seq;
+  longint client_end [longint];
+  longint line_end [longint];
+  int latency_allowance [longint];
+  int latency_max;
+  int latency_frames;
+
+  payload_t open_payload;
+  int open_beats;
+  longint open_seq;
+  bit open_pushed;
+  bit discard_to_last;
+  longint last_beat_cycle;
+
+  int frames_in;
+  int frames_out;
+  int short_frames;
+  int long_frames;
+  int discarded_beats;
+
+  bit line_busy;
+  int line_beat;
+  longint first_beat_cycles [$];
+  bit reset_seen = 1'b0;
+
+  line_t encoded;
+
+  task automatic clear_scoreboard();
+    ring_head = 0;
+    ring_count = 0;
+    client_end.delete();
+    line_end.delete();
+    latency_allowance.delete();
+    open_beats = 0;
+    open_pushed = 1'b0;
+    discard_to_last = 1'b0;
+    line_busy = 1'b0;
+    line_beat = 0;
+    frames_in = 0;
+    frames_out = 0;
+    short_frames = 0;
+    long_frames = 0;
+    discarded_beats = 0;
+    first_beat_cycles.delete();
+  endtask
+
+  task automatic check_latency(input longint seq);
+    int latency;
+
+    if (!client_end.exists(seq) || !line_end.exists(seq)) begin
+      return;
+    end
+    latency = int'(line_end[seq] - client_end[seq]);
+    if (verbose) begin
+      $display("frame %0d: latency %0d cycles", seq, latency);
+    end
+    if (latency_allowance.exists(seq)) begin
+      if (latency > LATENCY_LIMIT + latency_allowance[seq]) begin
+        fail($sformatf("frame %0d left %0d cycles after its time-out closure, limit %0d", seq,
+                       latency - latency_allowance[seq], LATENCY_LIMIT));
+      end
+      latency_allowance.delete(seq);
+    end else begin
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      latency_frames++;
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("frame %0d: last line beat %0d cycles after its last client beat", seq, latency));
+      end
+    end
+    client_end.delete(seq);
+    line_end.delete(seq);
+  endtask
+
+  task automatic push_frame();
+    int slot;
+
+    for (int i = open_beats; i < PAYLOAD_BEATS; i++) begin
+      open_payload[i] = '0;
+    end
+    encode(open_payload, encoded);
+    if (ring_count == RING) begin
+      fail("more frames in flight than the scoreboard holds");
+      return;
+    end
+    slot = (ring_head + ring_count) % RING;
+    for (int i = 0; i < LINE_BEATS; i++) begin
+      expected_line[slot][i] = encoded[i];
+    end
+    expected_seq[slot] = next_seq;
+    open_seq = next_seq;
+    next_seq++;
+    ring_count++;
+    open_pushed = 1'b1;
+  endtask
+
+  task automatic accept_beat(input beat_t data, input bit last);
+    last_beat_cycle = cycle;
+    if (discard_to_last) begin
+      discarded_beats++;
+      if (last) begin
+        discard_to_last = 1'b0;
+      end
+      return;
+    end
+
+    if (open_beats < PAYLOAD_BEATS) begin
+      open_payload[open_beats] = data;
+    end
+    open_beats++;
+    if (open_beats == PAYLOAD_BEATS) begin
+      push_frame();
+    end
+
+    if (last) begin
+      if (!open_pushed) begin
+        push_frame();
+        short_frames++;
+      end else if (open_beats > PAYLOAD_BEATS) begin
+        long_frames++;
+      end
+      frames_in++;
+      client_end[open_seq] = cycle;
+      check_latency(open_seq);
+      open_beats = 0;
+      open_pushed = 1'b0;
+    end
+  endtask
+
+  // a frame that the BIST wait closes: its bound starts at the time-out
+  task automatic close_frame_by_timeout(input longint request_cycle);
+    longint start;
+
+    push_frame();
+    short_frames++;
+    frames_in++;
+    start = (last_beat_cycle > request_cycle) ? last_beat_cycle : request_cycle;
+    client_end[open_seq] = start;
+    latency_allowance[open_seq] = BIST_WAIT_LIMIT + 64;
+    check_latency(open_seq);
+    open_beats = 0;
+    open_pushed = 1'b0;
+  endtask
+
+  task automatic check_line_beat();
+    int slot;
+    int wrong;
+    int first_wrong;
+    beat_t difference;
+
+    slot = ring_head;
+    if (!line_busy) begin
+      if (line_first !== 1'b1) begin
+        fail("line_first missing on the first beat of a frame");
+      end
+      if (ring_count == 0) begin
+        fail("a frame left on the line with none expected");
+        line_busy = 1'b1;
+        line_beat = 0;
+        return;
+      end
+      line_busy = 1'b1;
+      line_beat = 0;
+      first_beat_cycles.push_back(cycle);
+    end else if (line_first !== 1'b0) begin
+      fail($sformatf("line_first on beat %0d", line_beat));
+    end
+
+    if (ring_count > 0) begin
+      difference = beat_t'(line_data) ^ expected_line[slot][line_beat];
+      if (difference != '0 || $isunknown(line_data)) begin
+        wrong = $countones(difference);
+        first_wrong = -1;
+        for (int i = BEAT_BITS - 1; i >= 0; i--) begin
+          if (difference[i]) begin
+            first_wrong = i;
+          end
+        end
+        fail($sformatf("frame %0d beat %0d: %0d bits differ, first at bit %0d; expected %h, got %h",
+                       expected_seq[slot], line_beat, wrong, first_wrong, expected_line[slot][line_beat],
+                       line_data));
+      end
+    end
+    if (line_last !== (line_beat == LINE_BEATS - 1)) begin
+      fail($sformatf("line_last is %b on beat %0d", line_last, line_beat));
+    end
+
+    line_beat++;
+    if (line_beat == LINE_BEATS) begin
+      line_busy = 1'b0;
+      frames_out++;
+      if (ring_count > 0) begin
+        line_end[expected_seq[slot]] = cycle;
+        check_latency(expected_seq[slot]);
+        ring_head = (ring_head + 1) % RING;
+        ring_count--;
+      end
+    end
+  endtask
+
+  // client driver
+  int client_lengths [$];
+  int client_sources [$];
+  int client_gap_percent;
+  bit client_hold;
+  bit client_presenting;
+  bit client_has_frame;
+  int client_length;
+  int client_source;
+  int client_beat;
+  beat_t vector_payload [VECTOR_FRAMES * PAYLOAD_BEATS];
+  beat_t vector_line [VECTOR_FRAMES * LINE_BEATS];
+
+  function automatic beat_t random_beat();
+    beat_t value;
+
+    for (int i = 0; i < BEAT_BITS / 32; i++) begin
+      value[32*i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  function automatic beat_t client_beat_value();
+    if (client_source >= 0) begin
+      return vector_payload[client_source * PAYLOAD_BEATS + client_beat];
+    end
+    return random_beat();
+  endfunction
+
+  task automatic queue_frames(input int count, input int length);
+    for (int i = 0; i < count; i++) begin
+      client_lengths.push_back(length);
+      client_sources.push_back(-1);
+    end
+  endtask
+
+  function automatic bit client_idle();
+    return client_lengths.size() == 0 && !client_has_frame && !client_presenting;
+  endfunction
+
+  always @(posedge clk) begin
+    if (started) begin
+
+      // observe
+      if (rst_n !== 1'b1) begin
+        if (client_ready !== 1'b0) begin
+          fail("client_ready is not 0 during reset");
+        end
+      end else begin
+        if (reset_seen && $isunknown({client_ready, line_valid, line_first, line_last})) begin
+          fail("client_ready or line framing unknown after reset");
+        end
+        if (client_valid === 1'b1 && client_ready === 1'b1) begin
+          accept_beat(client_data, client_last);
+        end
+        if (line_valid === 1'b1) begin
+          check_line_beat();
+        end else if (line_valid === 1'b0) begin
+          if (line_busy) begin
+            fail($sformatf("line_valid dropped on beat %0d of a frame", line_beat));
+            line_busy = 1'b0;
+            if (ring_count > 0) begin
+              ring_head = (ring_head + 1) % RING;
+              ring_count--;
+            end
+          end
+          if (line_first !== 1'b0 || line_last !== 1'b0) begin
+            fail("line_first or line_last without line_valid");
+          end
+          if (line_data !== '0) begin
+            fail("line_data is not zero while line_valid is 0");
+          end
+        end
+      end
+
+      // drive
+      if (client_valid === 1'b1 && client_ready === 1'b1 && rst_n === 1'b1) begin
+        client_presenting = 1'b0;
+        client_beat++;
+        if (client_beat == client_length) begin
+          client_has_frame = 1'b0;
+        end
+      end
+      if (!client_presenting) begin
+        if (!client_has_frame && client_lengths.size() > 0) begin
+          client_length = client_lengths.pop_front();
+          client_source = client_sources.pop_front();
+          client_beat = 0;
+          client_has_frame = 1'b1;
+        end
+        if (client_has_frame && !client_hold && $urandom_range(99, 0) >= client_gap_percent) begin
+          client_presenting = 1'b1;
+          client_valid <= 1'b1;
+          client_data <= client_beat_value();
+          client_last <= (client_beat == client_length - 1);
+        end else begin
+          client_valid <= 1'b0;
+          client_data <= random_beat();
+          client_last <= 1'($urandom);
+        end
+      end
+    end
+  end
+
+  // reset rules
+  bit rst_low_at_edge = 1'b0;
+
+  always @(posedge clk) begin
+    rst_low_at_edge <= (rst_n !== 1'b1);
+  end
+
+  always @(negedge clk) begin
+    if (started && rst_low_at_edge && rst_n !== 1'b1) begin
+      if (line_valid !== 1'b0) begin
+        fail("line_valid is not 0 after a clock edge inside reset");
+      end
+      if (client_ready !== 1'b0) begin
+        fail("client_ready is not 0 after a clock edge inside reset");
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (started) begin
+      clear_scoreboard();
+    end
+  end
+
+  // axi_aclk runs with full phases unless both resets hold the divider
+  realtime axi_edge_time;
+  realtime power_on_time;
+  bit power_on_active = 1'b1;
+  bit axi_edge_seen = 1'b0;
+
+  always @(rst_n or axi_aresetn) begin
+    if (power_on_active || (rst_n !== 1'b1 && axi_aresetn !== 1'b1)) begin
+      power_on_time = $realtime;
+    end
+    power_on_active = (rst_n !== 1'b1 && axi_aresetn !== 1'b1);
+  end
+
+  function automatic bit power_on_settled(input realtime now);
+    return !power_on_active && now - power_on_time > 16.0 * clk_period;
+  endfunction
+
+  always @(axi_aclk) begin
+    realtime now;
+    realtime phase;
+
+    now = $realtime;
+    if (started && reset_seen && axi_aclk !== 1'b0 && axi_aclk !== 1'b1) begin
+      fail("axi_aclk unknown");
+    end
+    if (started && axi_edge_seen && power_on_settled(axi_edge_time)) begin
+      phase = now - axi_edge_time;
+      if (phase < 0.99 * clk_period || phase > 1.01 * clk_period) begin
+        fail($sformatf("axi_aclk %s phase of %0.3f ns, expected %0.3f ns", axi_aclk ? "low" : "high", phase,
+                       clk_period));
+      end
+    end
+    axi_edge_time = now;
+    axi_edge_seen = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (started && axi_edge_seen && power_on_settled($realtime) && power_on_settled(axi_edge_time)
+        && $realtime - axi_edge_time > 2.5 * clk_period) begin
+      fail("axi_aclk stopped outside the power-on reset");
+    end
+  end
+
+  // the divide-by-two register is held cleared while both resets are low
+  int both_resets_edges = 0;
+
+  always @(posedge clk) begin
+    both_resets_edges <= (rst_n === 1'b0 && axi_aresetn === 1'b0) ? both_resets_edges + 1 : 0;
+  end
+
+  always @(negedge clk) begin
+    if (started && both_resets_edges >= 4 && rst_n === 1'b0 && axi_aresetn === 1'b0 && scan_en === 1'b0
+        && axi_aclk !== 1'b0) begin
+      fail($sformatf("axi_aclk is %b after %0d clk edges with rst_n and axi_aresetn both low", axi_aclk,
+                     both_resets_edges));
+    end
+  end
+
+  // AXI master, driven from axi_aclk
+  int unsigned axi_cycle = 0;
+  bit write_channel_busy;
+  bit read_channel_busy;
+  int ready_delay_min;
+  int ready_delay_max;
+  int aw_accepted;
+  int w_accepted;
+  int b_accepted;
+  int ar_accepted;
+  int r_accepted;
+
+  always @(posedge axi_aclk) begin
+    axi_cycle <= axi_cycle + 1;
+  end
+
+  task automatic axi_edge();
+    @(posedge axi_aclk);
+    #(AXI_SKEW);
+  endtask
+
+  task automatic axi_drop_valids();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // handshakes are judged half a cycle before the edge that takes them
+  always @(negedge axi_aclk) begin
+    if (started) begin
+      if (axi_aresetn !== 1'b1) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+          fail("an AXI ready is not 0 during axi_aresetn");
+        end
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          fail("bvalid or rvalid is not 0 during axi_aresetn");
+        end
+        aw_accepted = 0;
+        w_accepted = 0;
+        b_accepted = 0;
+        ar_accepted = 0;
+        r_accepted = 0;
+      end else if (reset_seen) begin
+        if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid})) begin
+          fail("AXI handshake output unknown");
+        end
+        if (s_axi_bvalid === 1'b1 && (b_accepted >= aw_accepted || b_accepted >= w_accepted)) begin
+          fail("bvalid with no write outstanding");
+        end
+        if (s_axi_rvalid === 1'b1 && r_accepted >= ar_accepted) begin
+          fail("rvalid with no read outstanding");
+        end
+        aw_accepted += int'(s_axi_awvalid && s_axi_awready);
+        w_accepted += int'(s_axi_wvalid && s_axi_wready);
+        b_accepted += int'(s_axi_bvalid && s_axi_bready);
+        ar_accepted += int'(s_axi_arvalid && s_axi_arready);
+        r_accepted += int'(s_axi_rvalid && s_axi_rready);
+      end
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response, output bit completed,
+                           output int unsigned accept_cycle);
+    bit aw_done;
+    bit w_done;
+    bit aw_now;
+    bit w_now;
+    bit b_now;
+    logic [1:0] b_value;
+    int waited;
+    int delay;
+
+    completed = 1'b0;
+    response = 2'bxx;
+    accept_cycle = 0;
+    while (write_channel_busy) begin
+      @(posedge axi_aclk);
+    end
+    write_channel_busy = 1'b1;
+
+    axi_edge();
+    if (axi_aresetn !== 1'b1) begin
+      write_channel_busy = 1'b0;
+      return;
+    end
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_awvalid = (order != 2);
+    s_axi_wvalid = (order != 1);
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    waited = 0;
+    while (!(aw_done && w_done)) begin
+      @(negedge axi_aclk);
+      aw_now = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      axi_edge();
+      if (axi_aresetn !== 1'b1) begin
+        write_channel_busy = 1'b0;
+        return;
+      end
+      if (aw_now) begin
+        s_axi_awvalid = 1'b0;
+        aw_done = 1'b1;
+      end
+      if (w_now) begin
+        s_axi_wvalid = 1'b0;
+        w_done = 1'b1;
+      end
+      if (aw_done && w_done) begin
+        accept_cycle = axi_cycle;
+      end
+      if (order == 1 && aw_done && !w_done) begin
+        s_axi_wvalid = 1'b1;
+      end
+      if (order == 2 && w_done && !aw_done) begin
+        s_axi_awvalid = 1'b1;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h not accepted", address));
+        axi_drop_valids();
+        write_channel_busy = 1'b0;
+        return;
+      end
+    end
+
+    delay = $urandom_range(ready_delay_max, ready_delay_min);
+    s_axi_bready = (delay == 0);
+    waited = 0;
+    forever begin
+      @(negedge axi_aclk);
+      b_now = s_axi_bvalid === 1'b1 && s_axi_bready;
+      b_value = s_axi_bresp;
+      axi_edge();
+      if (axi_aresetn !== 1'b1) begin
+        write_channel_busy = 1'b0;
+        return;
+      end
+      if (b_now) begin
+        s_axi_bready = 1'b0;
+        response = b_value;
+        completed = 1'b1;
+        break;
+      end
+      if (delay > 0) begin
+        delay--;
+        s_axi_bready = (delay == 0);
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no write response for %h", address));
+        break;
+      end
+    end
+    write_channel_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit completed, output int unsigned accept_cycle);
+    bit ar_now;
+    bit r_now;
+    logic [31:0] r_data;
+    logic [1:0] r_value;
+    int waited;
+    int delay;
+
+    completed = 1'b0;
+    response = 2'bxx;
+    data = 'x;
+    accept_cycle = 0;
+    while (read_channel_busy) begin
+      @(posedge axi_aclk);
+    end
+    read_channel_busy = 1'b1;
+
+    axi_edge();
+    if (axi_aresetn !== 1'b1) begin
+      read_channel_busy = 1'b0;
+      return;
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge axi_aclk);
+      ar_now = s_axi_arready === 1'b1;
+      axi_edge();
+      if (axi_aresetn !== 1'b1) begin
+        read_channel_busy = 1'b0;
+        return;
+      end
+      if (ar_now) begin
+        s_axi_arvalid = 1'b0;
+        accept_cycle = axi_cycle;
+        break;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h not accepted", address));
+        axi_drop_valids();
+        read_channel_busy = 1'b0;
+        return;
+      end
+    end
+
+    delay = $urandom_range(ready_delay_max, ready_delay_min);
+    s_axi_rready = (delay == 0);
+    waited = 0;
+    forever begin
+      @(negedge axi_aclk);
+      r_now = s_axi_rvalid === 1'b1 && s_axi_rready;
+      r_data = s_axi_rdata;
+      r_value = s_axi_rresp;
+      axi_edge();
+      if (axi_aresetn !== 1'b1) begin
+        read_channel_busy = 1'b0;
+        return;
+      end
+      if (r_now) begin
+        s_axi_rready = 1'b0;
+        data = r_data;
+        response = r_value;
+        completed = 1'b1;
+        break;
+      end
+      if (delay > 0) begin
+        delay--;
+        s_axi_rready = (delay == 0);
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no read data for %h", address));
+        break;
+      end
+    end
+    read_channel_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input logic [1:0] expected_response);
+    logic [1:0] response;
+    bit completed;
+    int unsigned accept_cycle;
+
+    axi_write(address, data, strobe, $urandom_range(2, 0), response, completed, accept_cycle);
+    if (!completed) begin
+      fail($sformatf("write to %h did not complete", address));
+    end else if (response !== expected_response) begin
+      fail($sformatf("write to %h answered %b, expected %b", address, response, expected_response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] expected_response);
+    logic [1:0] response;
+    bit completed;
+    int unsigned accept_cycle;
+
+    axi_read(address, data, response, completed, accept_cycle);
+    if (!completed) begin
+      fail($sformatf("read of %h did not complete", address));
+    end else if (response !== expected_response) begin
+      fail($sformatf("read of %h answered %b, expected %b", address, response, expected_response));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+
+    reg_read(address, data, OKAY);
+    if (data !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_FRAMES_IN, frames_in);
+    reg_expect(REG_FRAMES_OUT, frames_out);
+    reg_expect(REG_SHORT_FRAMES, short_frames);
+    reg_expect(REG_LONG_FRAMES, long_frames);
+  endtask
+
+  // JTAG, driven on falling tck and sampled on rising tck
+  logic [3:0] ir_current;
+  longint tap_update_cycle;
+
+  // the bench follows the TAP state to check tdo outside the Shift states
+  typedef enum logic [3:0] {
+    RESET, IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+  tap_state_t tap_state;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic mode);
+    case (state)
+      RESET: return mode ? RESET : IDLE;
+      IDLE: return mode ? SELECT_DR : IDLE;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : IDLE;
+      SELECT_IR: return mode ? RESET : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : IDLE;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (trst_n !== 1'b1) begin
+      tap_state <= RESET;
+    end else begin
+      if (started && reset_seen && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0) begin
+        fail($sformatf("tdo is %b outside the Shift states", tdo));
+      end
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+
+    for (int i = 0; i < 5; i++) begin
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    ir_current = IR_IDCODE;
+  endtask
+
+  task automatic tap_shift_ir(input logic [3:0] value, output logic [3:0] captured);
+    logic unused;
+
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, value[i], captured[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    ir_current = value;
+  endtask
+
+  task automatic tap_load_ir(input logic [3:0] value);
+    logic [3:0] captured;
+
+    tap_shift_ir(value, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("IR captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_shift_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
+    logic unused;
+
+    captured = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], captured[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_update_cycle = cycle;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_expect_idcode();
+    logic [63:0] captured;
+
+    tap_shift_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads %h, expected %h", captured[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic tap_scan_mode(input bit value, output logic captured_bit);
+    logic [63:0] captured;
+
+    if (ir_current != IR_SCAN_MODE) begin
+      tap_load_ir(IR_SCAN_MODE);
+    end
+    tap_shift_dr(1, {63'b0, value}, captured);
+    captured_bit = captured[0];
+  endtask
+
+  // BIST through the TAP
+  longint bist_request_cycle;
+  longint bist_done_cycle;
+
+  task automatic tap_bist(input bit request, output logic [39:0] status);
+    logic [63:0] captured;
+
+    if (ir_current != IR_BIST) begin
+      tap_load_ir(IR_BIST);
+    end
+    tap_shift_dr(40, {63'b0, request}, captured);
+    status = captured[39:0];
+  endtask
+
+  task automatic bist_request();
+    logic [39:0] status;
+
+    tap_bist(1'b1, status);
+    bist_request_cycle = tap_update_cycle;
+  endtask
+
+  task automatic wait_bist_done(input int limit, output bit busy_seen);
+    logic [31:0] status;
+
+    busy_seen = 1'b0;
+    forever begin
+      reg_read(REG_STATUS, status, OKAY);
+      if (status[0] === 1'b1) begin
+        busy_seen = 1'b1;
+      end
+      if (status[1] !== 1'b1 && status[2] !== 1'b0) begin
+        fail($sformatf("STATUS reads %h: BIST pass without done", status));
+      end
+      if (status[0] === 1'b0 && status[1] === 1'b1 && (busy_seen || cycle - bist_request_cycle > 64)) begin
+        bist_done_cycle = cycle;
+        if (status[2] !== 1'b1) begin
+          fail("BIST finished without pass");
+        end
+        break;
+      end
+      if (cycle - bist_request_cycle > limit) begin
+        fail($sformatf("BIST not done %0d cycles after the request", limit));
+        break;
+      end
+      repeat (16) @(posedge axi_aclk);
+    end
+  endtask
+
+  task automatic check_bist_result(input string figure, input bit through_tap, input bit request_level);
+    logic [31:0] value;
+    logic [39:0] status;
+
+    reg_expect(REG_BIST_FAIL_LO, 32'h0);
+    reg_expect(REG_BIST_FAIL_HI, 32'h0);
+    reg_read(REG_BIST_CYCLES, value, OKAY);
+    if (figure != "") begin
+      $display("FIGURE %s %0d", figure, value);
+    end
+    if (value > BIST_LIMIT || value == 0) begin
+      fail($sformatf("BIST_CYCLES is %0d, limit %0d", value, BIST_LIMIT));
+    end
+    if (value > bist_done_cycle - bist_request_cycle + 64) begin
+      fail($sformatf("BIST_CYCLES %0d exceeds the %0d cycles seen from request to done", value,
+                     bist_done_cycle - bist_request_cycle));
+    end
+
+    if (through_tap) begin
+      tap_bist(request_level, status);
+      if (status[3:0] !== 4'b0110 || status[39:4] !== '0) begin
+        fail($sformatf("BIST register captures %h after a passing run", status));
+      end
+    end
+  endtask
+
+  // resets
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #(0.23);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    repeat (8) @(posedge axi_aclk);
+    #(AXI_SKEW);
+    axi_aresetn = 1'b1;
+    reset_seen = 1'b1;
+    wait_client_ready(200);
+  endtask
+
+  task automatic wait_client_ready(input int limit);
+    int waited;
+
+    waited = 0;
+    while (client_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("client_ready still 0 %0d cycles after reset", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    @(posedge clk);
+    #(0.17);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(0.23);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_pulse();
+    logic unused;
+
+    #(3.0);
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    #(2.0);
+    trst_n = 1'b1;
+    ir_current = IR_IDCODE;
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // scan shift through every channel
+  localparam int SCAN_CHANNELS = 72;
+  localparam int SCAN_DEPTH_LIMIT = 2048;
+  localparam int SCAN_WINDOW = 64;
+
+  // The RTL closes each channel with one flop and the layout puts a chain of QN flops in its
+  // place, so each channel's delay and polarity are searched for instead of assumed.
+  task automatic scan_flush();
+    logic [SCAN_CHANNELS-1:0] shifted_in [SCAN_DEPTH_LIMIT + SCAN_WINDOW];
+    logic [SCAN_CHANNELS-1:0] shifted_out [SCAN_DEPTH_LIMIT + SCAN_WINDOW];
+    logic captured;
+    logic [31:0] status;
+    int waited;
+    int shortest;
+    int longest;
+
+    tap_scan_mode(1'b1, captured);
+    waited = 0;
+    do begin
+      repeat (4) @(posedge axi_aclk);
+      reg_read(REG_STATUS, status, OKAY);
+      waited++;
+    end while (status[3] !== 1'b1 && waited < 20);
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.test_mode not set by SCAN_MODE before the scan shift");
+    end
+
+    // rst_n is held low through the shift, so that blocks simulated from RTL take no frame or drain
+    // from the arbitrary values shifted through the netlist's flops
+    started = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b1;
+    for (int t = 0; t < SCAN_DEPTH_LIMIT + SCAN_WINDOW; t++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      shifted_out[t] = scan_out;
+      scan_in = {$urandom, $urandom, $urandom};
+      shifted_in[t] = scan_in;
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_aresetn = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge clk);
+
+    shortest = SCAN_DEPTH_LIMIT;
+    longest = 0;
+    for (int channel = 0; channel < SCAN_CHANNELS; channel++) begin
+      bit found;
+
+      found = 1'b0;
+      for (int depth = 1; depth <= SCAN_DEPTH_LIMIT && !found; depth++) begin
+        for (int polarity = 0; polarity < 2 && !found; polarity++) begin
+          bit same;
+
+          same = 1'b1;
+          for (int t = SCAN_DEPTH_LIMIT; t < SCAN_DEPTH_LIMIT + SCAN_WINDOW && same; t++) begin
+            same = shifted_out[t][channel] === (shifted_in[t - depth][channel] ^ 1'(polarity));
+          end
+          if (same) begin
+            found = 1'b1;
+            shortest = (depth < shortest) ? depth : shortest;
+            longest = (depth > longest) ? depth : longest;
+          end
+        end
+      end
+      if (!found) begin
+        fail($sformatf("scan_out[%0d] does not return scan_in[%0d] within %0d clk cycles", channel, channel,
+                       SCAN_DEPTH_LIMIT));
+      end
+    end
+    $display("note: scan channels return their input after %0d to %0d clk cycles", shortest, longest);
+
+    // a power-on reset, as at the start, ends test mode and clears the shifted state
+    clear_scoreboard();
+    started = 1'b1;
+    power_on_reset();
+    tap_reset_by_tms();
+  endtask
+
+  // end of a run
+  task automatic wait_drained(input int limit);
+    int waited;
+
+    waited = 0;
+    while (!(client_idle() && ring_count == 0 && !line_busy && open_beats == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not drained: %0d frames still expected, %0d client frames unsent",
+                       ring_count, client_lengths.size()));
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic report_line_rate();
+    longint span;
+    int frames;
+
+    frames = first_beat_cycles.size();
+    if (frames < 2) begin
+      fail("too few frames to measure the line rate");
+      return;
+    end
+    span = first_beat_cycles[frames - 1] - first_beat_cycles[0];
+    $display("FIGURE frame_cycles %0d", (span + (frames - 1) / 2) / (frames - 1));
+    for (int i = 1; i < frames; i++) begin
+      if (first_beat_cycles[i] - first_beat_cycles[i - 1] != LINE_BEATS) begin
+        fail($sformatf("frames %0d and %0d start %0d cycles apart, expected back to back", i - 1, i,
+                       first_beat_cycles[i] - first_beat_cycles[i - 1]));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (latency_frames > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test);
+      $fatal(1, "run %s failed", test);
+    end
+  endtask
+
+  // runs
+  task automatic load_vectors();
+    line_t line;
+
+    $readmemh("tests/cases/payload.hex", vector_payload);
+    $readmemh("tests/cases/line.hex", vector_line);
+    for (int f = 0; f < VECTOR_FRAMES; f++) begin
+      payload_t payload;
+
+      for (int i = 0; i < PAYLOAD_BEATS; i++) begin
+        payload[i] = vector_payload[f * PAYLOAD_BEATS + i];
+      end
+      encode(payload, line);
+      for (int i = 0; i < LINE_BEATS; i++) begin
+        if (line[i] != vector_line[f * LINE_BEATS + i]) begin
+          fail($sformatf("bench model and reference vectors differ in frame %0d beat %0d", f, i));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    load_vectors();
+    for (int f = 0; f < VECTOR_FRAMES; f++) begin
+      client_lengths.push_back(PAYLOAD_BEATS);
+      client_sources.push_back(f);
+    end
+    queue_frames(13, PAYLOAD_BEATS);
+    wait_drained(30000);
+    report_line_rate();
+    check_counters();
+  endtask
+
+  task automatic run_bursts();
+    client_gap_percent = 35;
+    queue_frames(5, PAYLOAD_BEATS);
+    repeat (2) begin
+      repeat ($urandom_range(1200, 300)) @(posedge clk);
+      client_hold = 1'b1;
+      repeat ($urandom_range(600, 50)) @(posedge clk);
+      client_hold = 1'b0;
+    end
+    wait_drained(30000);
+    check_counters();
+  endtask
+
+  task automatic run_frame_length();
+    int lengths [$] = '{PAYLOAD_BEATS, 1, 473, 475, 200, 600, 2, PAYLOAD_BEATS};
+
+    foreach (lengths[i]) begin
+      client_lengths.push_back(lengths[i]);
+      client_sources.push_back(-1);
+    end
+    wait_drained(30000);
+    if (short_frames != 4 || long_frames != 2) begin
+      fail($sformatf("bench counted %0d short and %0d long frames", short_frames, long_frames));
+    end
+    check_counters();
+  endtask
+
+  // AXI traffic beside a test: write a fresh value, read it back
+  bit axi_background;
+  bit axi_background_done;
+  int accesses_in_reset;
+
+  task automatic scratch_traffic();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int unsigned accept_cycle;
+
+    while (axi_background) begin
+      value = $urandom;
+      axi_write(REG_SCRATCH, value, 4'hF, $urandom_range(2, 0), response, completed, accept_cycle);
+      if (!completed || response !== OKAY) begin
+        fail("SCRATCH write failed beside traffic");
+      end
+      axi_read(REG_SCRATCH, data, response, completed, accept_cycle);
+      if (!completed || response !== OKAY || data !== value) begin
+        fail($sformatf("SCRATCH reads %h beside traffic, expected %h", data, value));
+      end
+      if (rst_n !== 1'b1) begin
+        accesses_in_reset++;
+      end
+    end
+    axi_background_done = 1'b1;
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    logic [39:0] bist_status;
+    bit busy_seen;
+
+    reg_write(REG_SCRATCH, 32'hC0DE_0001, 4'hF, OKAY);
+    queue_frames(6, PAYLOAD_BEATS);
+
+    // reset with a frame on the line and the client in mid-frame
+    wait (frames_out >= 2 && line_busy && client_beat > 150 && client_beat < 300);
+    axi_background = 1'b1;
+    axi_background_done = 1'b0;
+    accesses_in_reset = 0;
+    fork
+      scratch_traffic();
+    join_none
+    core_reset_pulse(60);
+    wait_client_ready(200);
+    repeat (200) @(posedge clk);
+    axi_background = 1'b0;
+    wait (axi_background_done);
+    if (accesses_in_reset == 0) begin
+      fail("no AXI access completed during rst_n");
+    end
+
+    wait_drained(30000);
+    if (short_frames != 1) begin
+      fail($sformatf("bench saw %0d short frames after a reset in mid-frame, expected 1", short_frames));
+    end
+    check_counters();
+    reg_write(REG_SCRATCH, 32'h0BAD_F00D, 4'hF, OKAY);
+    reg_expect(REG_SCRATCH, 32'h0BAD_F00D);
+
+    // rst_n in the middle of March C-
+    bist_request();
+    repeat (1200) @(posedge clk);
+    reg_read(REG_STATUS, value, OKAY);
+    if (value[0] !== 1'b1 || value[4] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h 1,200 cycles into a BIST run on an idle block", value));
+    end
+    core_reset_pulse(20);
+    wait_client_ready(200);
+    reg_read(REG_STATUS, value, OKAY);
+    if (value[2:0] !== 3'b000) begin
+      fail($sformatf("STATUS reads %h after rst_n cut a BIST run, expected busy, done and pass 0", value));
+    end
+    reg_expect(REG_BIST_FAIL_LO, 32'h0);
+    reg_expect(REG_BIST_FAIL_HI, 32'h0);
+    reg_expect(REG_BIST_CYCLES, 32'h0);
+    tap_bist(1'b1, bist_status);
+    if (bist_status !== '0) begin
+      fail($sformatf("BIST register captures %h after rst_n cut a run", bist_status));
+    end
+
+    // the request bit is still 1 in the TAP, which is no new request
+    repeat (300) @(posedge clk);
+    reg_read(REG_STATUS, value, OKAY);
+    if (value[0] !== 1'b0) begin
+      fail("a BIST run started again after rst_n without a new request");
+    end
+
+    queue_frames(2, PAYLOAD_BEATS);
+    wait_drained(30000);
+    check_counters();
+
+    // a new request runs March C- in full
+    tap_bist(1'b0, bist_status);
+    bist_request();
+    wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    reg_expect(REG_BIST_CYCLES, IDLE_BIST_CYCLES);
+    check_bist_result("", 1'b1, 1'b0);
+  endtask
+
+  task automatic run_axi_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    int unsigned accept_cycle;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    bit read_completed;
+    int unsigned read_cycle;
+
+    client_gap_percent = 10;
+    queue_frames(4, PAYLOAD_BEATS);
+    reg_write(REG_SCRATCH, 32'h1234_5678, 4'hF, OKAY);
+    wait (frames_out >= 1);
+
+    // a write and a read in flight, their responses held back
+    ready_delay_min = 1000;
+    ready_delay_max = 1000;
+    fork
+      axi_write(REG_SCRATCH, 32'hDEAD_BEEF, 4'hF, 0, response, completed, accept_cycle);
+      axi_read(REG_ID, read_data, read_response, read_completed, read_cycle);
+      begin
+        repeat (12) @(posedge axi_aclk);
+        #(0.3);
+        axi_aresetn = 1'b0;
+        axi_drop_valids();
+      end
+    join
+    ready_delay_min = 0;
+    ready_delay_max = 3;
+    if (completed || read_completed) begin
+      fail("an AXI access completed across axi_aresetn");
+    end
+    repeat (20) @(posedge axi_aclk);
+    #(AXI_SKEW);
+    axi_aresetn = 1'b1;
+
+    // accesses in the first cycle after the reset
+    fork
+      axi_read(REG_SCRATCH, read_data, read_response, read_completed, read_cycle);
+      axi_write(REG_CONTROL, 32'h0, 4'hF, 0, response, completed, accept_cycle);
+    join
+    if (!read_completed || read_response !== OKAY || read_data !== 32'h0) begin
+      fail($sformatf("SCRATCH reads %h (%b) after axi_aresetn, expected 0", read_data, read_response));
+    end
+    if (!completed || response !== OKAY) begin
+      fail("write right after axi_aresetn failed");
+    end
+
+    reg_write(REG_SCRATCH, 32'hFACE_CAFE, 4'hF, OKAY);
+    reg_expect(REG_SCRATCH, 32'hFACE_CAFE);
+    wait_drained(30000);
+    check_counters();
+  endtask
+
+  task automatic tap_interrupted_ir_scan();
+    logic unused;
+
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_reset_pulse();
+  endtask
+
+  task automatic run_tap_reset();
+    logic captured;
+    logic [31:0] status;
+    bit busy_seen;
+    int waited;
+
+    client_gap_percent = 10;
+    queue_frames(1, PAYLOAD_BEATS);
+    tap_scan_mode(1'b1, captured);
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.test_mode not set by SCAN_MODE");
+    end
+
+    // trst_n in the middle of an IR scan, then a TAP access right after
+    tap_interrupted_ir_scan();
+    tap_expect_idcode();
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b0) begin
+      fail("STATUS.test_mode still set after trst_n");
+    end
+
+    // trst_n while a BIST run on the idle block is on: the run ends, its result stays readable
+    wait_drained(30000);
+    bist_request();
+    tap_interrupted_ir_scan();
+    tap_expect_idcode();
+    wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    reg_expect(REG_BIST_CYCLES, IDLE_BIST_CYCLES);
+
+    // the request bit was cleared, so the 1 shifted in with the result read starts a new run
+    check_bist_result("", 1'b1, 1'b1);
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, status, OKAY);
+      waited++;
+    end while (status[0] !== 1'b1 && waited < 20);
+    if (status[0] !== 1'b1) begin
+      fail("no BIST run started after trst_n and a new request");
+    end
+    wait_drained(30000);
+    check_counters();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [1:0] response;
+    bit completed;
+    int unsigned accept_cycle;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    bit read_completed;
+    int unsigned read_cycle;
+    logic [11:0] read_only [$] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_FRAMES_IN, REG_FRAMES_OUT,
+                                  REG_SHORT_FRAMES, REG_LONG_FRAMES, REG_BIST_FAIL_LO, REG_BIST_FAIL_HI,
+                                  REG_BIST_CYCLES};
+    logic [11:0] unmapped [$] = '{12'h030, 12'h034, 12'h100, 12'h7FC, 12'hFFC};
+
+    client_lengths.push_back(PAYLOAD_BEATS);
+    client_lengths.push_back(100);
+    client_lengths.push_back(520);
+    repeat (3) client_sources.push_back(-1);
+
+    // read-only registers and their defaults
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_CONFIG, data, OKAY);
+    if (data !== 32'h0640_0044) begin
+      fail($sformatf("CONFIG reads %h", data));
+    end
+    reg_read(REG_STATUS, data, OKAY);
+    if (data[3:0] !== 4'b0000) begin
+      fail($sformatf("STATUS reads %h after reset", data));
+    end
+    reg_expect(REG_BIST_FAIL_LO, 32'h0);
+    reg_expect(REG_BIST_FAIL_HI, 32'h0);
+    reg_read(REG_CONTROL, data, OKAY);
+    if (data[0] !== 1'b0) begin
+      fail("CONTROL.CLEAR_COUNTERS does not read 0 after reset");
+    end
+
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], old_value, OKAY);
+      reg_write(read_only[i], ~old_value, 4'hF, SLVERR);
+      if (read_only[i] inside {REG_ID, REG_CONFIG, REG_BIST_FAIL_LO, REG_BIST_FAIL_HI, REG_BIST_CYCLES}) begin
+        reg_expect(read_only[i], old_value);
+      end
+    end
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, SLVERR);
+      if (data !== 32'h0) begin
+        fail($sformatf("unmapped %h reads %h, expected 0", unmapped[i], data));
+      end
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+
+    // write strobes, in every order of aw and w
+    ready_delay_max = 4;
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF, 4'hF, OKAY);
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF);
+    for (int order = 0; order < 3; order++) begin
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        logic [31:0] value;
+        logic [31:0] expected;
+
+        reg_read(REG_SCRATCH, old_value, OKAY);
+        value = $urandom;
+        for (int b = 0; b < 4; b++) begin
+          expected[8*b +: 8] = strobe[b] ? value[8*b +: 8] : old_value[8*b +: 8];
+        end
+        axi_write(REG_SCRATCH, value, 4'(strobe), order, response, completed, accept_cycle);
+        if (!completed || response !== OKAY) begin
+          fail($sformatf("SCRATCH write with strobe %b failed", 4'(strobe)));
+        end
+        reg_expect(REG_SCRATCH, expected);
+      end
+    end
+    ready_delay_max = 3;
+
+    // a read and a write of SCRATCH offered in the same cycle
+    reg_write(REG_SCRATCH, 32'h1111_1111, 4'hF, OKAY);
+    fork
+      axi_write(REG_SCRATCH, 32'h2222_2222, 4'hF, 0, response, completed, accept_cycle);
+      axi_read(REG_SCRATCH, read_data, read_response, read_completed, read_cycle);
+    join
+    if (!completed || !read_completed) begin
+      fail("simultaneous read and write did not complete");
+    end else if (read_cycle <= accept_cycle && read_data !== 32'h1111_1111) begin
+      fail($sformatf("read accepted with the write (cycles %0d and %0d) returns %h, expected the old value",
+                     read_cycle, accept_cycle, read_data));
+    end else if (read_cycle > accept_cycle + 1 && read_data !== 32'h2222_2222) begin
+      fail($sformatf("read accepted after the write returns %h", read_data));
+    end
+    $display("note: same-cycle read and write accepted at cycles %0d and %0d, read %h", read_cycle,
+             accept_cycle, read_data);
+    reg_expect(REG_SCRATCH, 32'h2222_2222);
+
+    // counters after traffic, then cleared
+    wait_drained(30000);
+    check_counters();
+    reg_write(REG_CONTROL, 32'h1, 4'hF, OKAY);
+    reg_read(REG_CONTROL, data, OKAY);
+    if (data[0] !== 1'b0) begin
+      fail("CONTROL.CLEAR_COUNTERS does not read 0");
+    end
+    repeat (20) @(posedge axi_aclk);
+    frames_in = 0;
+    frames_out = 0;
+    short_frames = 0;
+    long_frames = 0;
+    check_counters();
+  endtask
+
+  // FRAMES_OUT, FRAMES_IN and SHORT_FRAMES carry out of their low byte
+  task automatic run_counters();
+    int frames;
+
+    frames = 258;
+    for (int i = 0; i < frames; i++) begin
+      client_lengths.push_back($urandom_range(PAYLOAD_BEATS - 1, 1));
+      client_sources.push_back(-1);
+    end
+    wait_drained(frames * LINE_BEATS + 4000);
+    if (frames_out != frames || short_frames != frames) begin
+      fail($sformatf("bench saw %0d frames out and %0d short frames, expected %0d", frames_out, short_frames,
+                     frames));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_jtag();
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [3:0] ir_captured;
+    logic scan_bit;
+    logic [31:0] status;
+    logic [39:0] bist_status;
+    logic [3:0] instruction;
+
+    scan_flush();
+    queue_frames(2, PAYLOAD_BEATS);
+
+    // IDCODE is selected after reset
+    tap_expect_idcode();
+
+    // BYPASS and an unused code: one bit of delay, capturing 0
+    for (int code = 0; code < 2; code++) begin
+      instruction = (code == 0) ? IR_BYPASS : 4'b0101;
+      tap_shift_ir(instruction, ir_captured);
+      if (ir_captured !== 4'b0001) begin
+        fail($sformatf("IR captured %b, expected 0001", ir_captured));
+      end
+      pattern = {$urandom, $urandom};
+      tap_shift_dr(16, pattern, captured);
+      if (captured[0] !== 1'b0 || captured[15:1] !== pattern[14:0]) begin
+        fail($sformatf("instruction %b: shifted %h out for %h in, not one bit of delay", instruction,
+                       captured[15:0], pattern[15:0]));
+      end
+    end
+
+    // SCAN_MODE write and read-back
+    tap_scan_mode(1'b1, scan_bit);
+    if (scan_bit !== 1'b0) begin
+      fail("SCAN_MODE captured 1 after reset");
+    end
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.test_mode is not 1 with SCAN_MODE set");
+    end
+    tap_scan_mode(1'b0, scan_bit);
+    if (scan_bit !== 1'b1) begin
+      fail("SCAN_MODE does not read back 1");
+    end
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b0) begin
+      fail("STATUS.test_mode is not 0 with SCAN_MODE clear");
+    end
+
+    // BIST register before any run
+    tap_bist(1'b0, bist_status);
+    if (bist_status !== '0) begin
+      fail($sformatf("BIST register captures %h before any run", bist_status));
+    end
+
+    // reset through TMS selects IDCODE again
+    tap_reset_by_tms();
+    tap_expect_idcode();
+
+    wait_drained(30000);
+    check_counters();
+  endtask
+
+  task automatic run_bist_traffic();
+    bit busy_seen;
+    logic [31:0] status;
+
+    queue_frames(5, PAYLOAD_BEATS);
+    wait (frames_in >= 2 && client_beat > 100 && client_beat < 300);
+    bist_request();
+    wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    check_bist_result("bist_cycles", 1'b1, 1'b1);
+    wait_drained(30000);
+    if (short_frames != 0) begin
+      fail("a frame was cut by a BIST request although the client kept sending");
+    end
+    check_counters();
+  endtask
+
+  task automatic run_bist_stall();
+    bit busy_seen;
+    int remaining;
+
+    queue_frames(2, PAYLOAD_BEATS);
+
+    // client stops in the first frame
+    wait (client_beat >= 200);
+    client_hold = 1'b1;
+    wait (!client_presenting);
+    remaining = client_length - client_beat;
+    repeat (50) @(posedge clk);
+    bist_request();
+    close_frame_by_timeout(bist_request_cycle);
+    fork
+      begin
+        repeat (BIST_WAIT_LIMIT + 64) @(posedge clk);
+        repeat (2560) begin
+          @(posedge clk);
+          if (client_ready !== 1'b0) begin
+            fail("client_ready is 1 while BIST owns the block");
+            break;
+          end
+        end
+      end
+    join_none
+    wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    check_bist_result("", 1'b0, 1'b1);
+
+    // the rest of the cut frame is discarded
+    discard_to_last = 1'b1;
+    client_hold = 1'b0;
+    wait_drained(30000);
+    if (discarded_beats != remaining) begin
+      fail($sformatf("%0d beats discarded after BIST, expected %0d", discarded_beats, remaining));
+    end
+    check_counters();
+  endtask
+
+  // watchdog
+  initial begin
+    string name;
+    real limit_us;
+
+    limit_us = 40.0;
+    if ($value$plusargs("test=%s", name) && name == "counters") begin
+      limit_us = 100.0;
+    end
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run did not finish within %0.0f us", limit_us));
+    finish_run();
+  end
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    axi_cycle = 0;
+    started = 1'b0;
+    reset_seen = 1'b0;
+    next_seq = 0;
+    latency_max = 0;
+    latency_frames = 0;
+    client_gap_percent = 0;
+    client_hold = 1'b0;
+    client_presenting = 1'b0;
+    client_has_frame = 1'b0;
+    client_length = 0;
+    client_source = -1;
+    client_beat = 0;
+    client_valid = 1'b0;
+    client_last = 1'b0;
+    client_data = '0;
+    axi_background = 1'b0;
+    axi_background_done = 1'b0;
+    accesses_in_reset = 0;
+    tap_update_cycle = 0;
+    axi_edge_seen = 1'b0;
+    axi_edge_time = 0.0;
+    power_on_time = 0.0;
+    power_on_active = 1'b1;
+    rst_low_at_edge = 1'b0;
+    last_beat_cycle = 0;
+    write_channel_busy = 1'b0;
+    read_channel_busy = 1'b0;
+    ready_delay_min = 0;
+    ready_delay_max = 3;
+    aw_accepted = 0;
+    w_accepted = 0;
+    b_accepted = 0;
+    ar_accepted = 0;
+    r_accepted = 0;
+    bist_request_cycle = 0;
+    bist_done_cycle = 0;
+    ir_current = IR_IDCODE;
+    tap_state = RESET;
+    s_axi_awaddr = '0;
+    s_axi_awprot = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arprot = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    trst_n = 1'b0;
+    clear_scoreboard();
+    build_tables();
+
+    verbose = $test$plusargs("verbose");
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    begin
+      int seed;
+
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+
+    started = 1'b1;
+    power_on_reset();
+    tap_reset_by_tms();
+
+    case (test)
+      "workload": run_workload();
+      "bursts": run_bursts();
+      "frame_length": run_frame_length();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "tap_reset": run_tap_reset();
+      "registers": run_registers();
+      "counters": run_counters();
+      "jtag": run_jtag();
+      "bist_traffic": run_bist_traffic();
+      "bist_stall": run_bist_stall();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+package scan_check_pkg;
+
+  localparam int MAX_CHANNELS = 72;
+
+  typedef struct {
+    int channels;
+    int first;
+    int longest;
+    int length [MAX_CHANNELS];
+    bit inverted [MAX_CHANNELS];
+  } chain_table_t;
+
+  // one line a chain: channel, flops, and 1 where scan_out gives the complement of scan_in
+  function automatic chain_table_t read_chains(string path);
+    chain_table_t result;
+    int file;
+    int channel;
+    int length;
+    int inverted;
+    result.channels = 0;
+    result.first = MAX_CHANNELS;
+    result.longest = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open the chain file %s", path);
+    end
+    while ($fscanf(file, "%d %d %d", channel, length, inverted) == 3) begin
+      if (channel < 0 || channel >= MAX_CHANNELS || length < 1) begin
+        $fatal(1, "bad line in %s: %0d %0d %0d", path, channel, length, inverted);
+      end
+      result.length[channel] = length;
+      result.inverted[channel] = inverted[0];
+      result.channels++;
+      if (channel < result.first) begin
+        result.first = channel;
+      end
+      if (length > result.longest) begin
+        result.longest = length;
+      end
+    end
+    $fclose(file);
+    if (result.channels == 0) begin
+      $fatal(1, "no chains in %s", path);
+    end
+    return result;
+  endfunction
+
+  // flush pattern 0011, then all zeros, all ones and the flush pattern again, each as long as the
+  // longest chain
+  function automatic logic stream_bit(int cycle, int segment);
+    case (cycle / segment)
+      0, 3: return cycle % 4 >= 2;
+      1: return 1'b0;
+      2: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+endpackage
