@@ -1,0 +1,2 @@
+# trunk layers
+set_net_routing -layers $::trunk_layers [get_nets $::trunk_nets]
