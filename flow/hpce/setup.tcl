@@ -1,0 +1,86 @@
+# The outline is 1.5:1 around four partitions in two rows, a spine between the rows, a plain
+# channel between the columns, a west strip for the client FIFO and an east strip for the line.
+set aspect_ratio 1.5
+set core_margin 1.08
+set spine_height 48.06
+set south_corridor 5.4
+set channel_width 11.88
+set east_share 0.33
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+set partition_master hpce_partition
+set sram_master fakeram_256x128
+set sram_halo 2.0
+set partition_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set bump_pitch 50.0
+
+# Each partition draws about 175 mA (110 mW at 0.63 V), some 11 mA a bump. With M7 straps (0.544
+# um, the widest that the layer takes) every 10.8 um and M8 straps (1.6 um) every 50 um, the first
+# sign-off read 4.7% of drop over a partition, 17 mV of it along M8 between M9 straps and 11 mV
+# along M7 between M8 straps. Four M8 straps to a bump pitch, 2 um wide (the widest that M8 takes),
+# and M7 straps every 5.4 um bring those to about 4 mV. Fed at single bump points, a 1.6 um M9
+# strap then drops some 17 mV along its 25 um to the next bump, and a 6 um strap about 5 mV. A
+# wider one would leave no room for the strap at the east edge of the core.
+set m7_pitch 5.4
+set m8_pitch [expr {$bump_pitch / 4}]
+set m8_width 2.0
+set m9_width 6.0
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh. These
+# are the extraction rules' values, in kilohm per micron.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# units held in a box at the middle of the spine
+set axi_modules {u_axi_regs u_clock_reset.u_clock_div u_clock_reset.u_clock_mux u_clock_reset.u_axi_reset_sync u_clock_reset.u_axi_port_reset_sync}
+set axi_region_width 60.0
+set axi_pin_span 120.0
+
+# FIFO bank and half of an SRAM, from its instance name
+set sram_pattern {g_bank\[(\d)\]\.g_half\[(\d)\]}
+
+# placement and scan
+set place_density 0.60
+set clock_ports {clk tck}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set scan_chain_count 8
+set scan_chain_offset 64
+set scan_plain_patterns {u_tap.* u_sync_test_mode.* u_sync_bist_req.* u_clock_reset.*}
+set scan_bin 5.0
+
+# The AXI domain is clocked through the test clock mux, a branch of its own.
+set scan_clock_roots {u_clock_reset.u_clock_mux.u_mux}
+
+# timing
+# The first mode is the mission mode, whose constraints the flow reads at every stage. Shift is
+# timed beside it from the clock tree on, for hold. Capture, memory test and JTAG run on the
+# mission mode's clocks and budgets and are left to sign-off, where each mode has a session of its
+# own: read into one session, their budgets would count from another mode's clock arrivals.
+set timing_modes {func shift}
+
+# Slew is repaired to 10% inside the limits, since extraction at sign-off reads long wires over
+# the partitions slower than the estimates do.
+set slew_margin 10
+
+# clock tree
+set clock_wire_layer M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_step 120.0
+set trunk_layers M6-M7
+set first_buffer_height 2.0
+set clock_max_skew 30
+set hold_margin 10
+
+# The kit's delay cells give a hold buffer about twice the delay for its area. The platform bars
+# them with the other thin cells, and they are freed for hold repair alone: other repairs sized
+# untimed buffers, such as the scan_en tree's, down to them and broke the slew limit.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing and fill
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,66 @@
+# floorplan
+# The first placement held 12,420 um2 of cells, scan flops and repair buffers included, beside
+# 11,400 um2 of SRAMs and taps. At 62% that asks for 38,420 um2 of core, laid out at the plan's
+# aspect ratio of 1.37 in whole sites and rows.
+set core_width 229.5
+set core_height 167.67
+set core_margin 1.08
+set utilization_target 62.0
+
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+set sram_master fakeram_256x128
+set sram_halo 2.0
+set sram_gap 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# bank and triangle of an SRAM, from its instance name
+set sram_pattern {g_bank\[(\d)\]\.g_triangle\[(\d)\]}
+
+# placement and scan
+set clock_ports {clk}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set place_density 0.70
+set scan_chain_count 16
+set scan_chain_offset 0
+set scan_plain_patterns {}
+set scan_bin 5.0
+set scan_clock_roots {}
+
+# timing
+# The first mode is the mission mode, whose constraints the flow reads at every stage. Shift is
+# timed beside it from the clock tree on, for hold. Capture, memory test and JTAG run on the
+# mission mode's clocks and budgets and are left to sign-off, where each mode has a session of its
+# own: read into one session, their budgets would count from another mode's clock arrivals.
+set timing_modes {func shift}
+
+# Slew is repaired to 10% inside the limits, since extraction at sign-off reads long wires over
+# the partitions slower than the estimates do.
+set slew_margin 10
+
+# clock tree
+# The clock is routed on M5 and M6. The platform's clock wire value (51 ohm/um) comes from a
+# thinner layer and overstates the insertion delay, so the clock is estimated on M5 (19 ohm/um).
+set clock_wire_layer M5
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Leaves aim at 55 ps at the slow corner, about 40 ps at the typical one against its limit of 60.
+# From the default of 37.5 ps this takes two levels out of the tree and about 18 ps of insertion
+# delay, which the top's registers would otherwise wait for too.
+set clock_max_slew 55
+
+# Hold is repaired to 10 ps, which covers what the partition loses in flat timing at the top.
+set hold_margin 10
+
+# The kit's delay cells give a hold buffer about twice the delay for its area. The platform bars
+# them with the other thin cells, and they are freed for hold repair alone: other repairs sized
+# untimed buffers, such as the scan_en tree's, down to them and broke the slew limit.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# routing and fill
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

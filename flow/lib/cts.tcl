@@ -1,0 +1,33 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow_dir/lib/clock.tcl
+
+read_libraries {SS FF}
+read_db $build_dir/3_place.odb
+read_timing_setup
+
+source $flow_dir/$design/clock.tcl
+
+# timing repair against the tree
+read_timing_setup 1
+read_test_modes
+estimate_parasitics -placement
+report_clock_latency > $build_dir/reports/4_cts_tree.txt
+report_clock_skew >> $build_dir/reports/4_cts_tree.txt
+repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_timing -setup
+detailed_placement
+
+# hold repair
+# Both corners are loaded, so the fast one binds.
+estimate_parasitics -placement
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_cts
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
