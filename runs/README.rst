@@ -1,0 +1,31 @@
+====
+Runs
+====
+
+Each row is a run of the flow or of sign-off that decided something, in the order they were made. Times are
+in ps, setup at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5% OCV. Overflow is
+global-route overflow in tracks and router DRC the detailed router's violations. Area is standard-cell area
+in um2. Each record names the failing paths or report lines, the diagnosis and the fix. The figures of the
+last sign-off run of each level are kept by sign-off in ``signoff.csv``.
+
+.. csv-table::
+   :header: run, level, stage reached, WNS, TNS, hold WNS, overflow, router DRC, area, record
+
+   S1, partition, synthesis, -172 (estimate), , , , , "10,910", `s1_first_synthesis.rst <s1_first_synthesis.rst>`_
+   P1, partition, "placement, 216 x 158 um", , , , , , , `p1_partition_outline.rst <p1_partition_outline.rst>`_
+   P2, partition, "placement, 229.5 x 167.7 um", +26.2, 0, , , , "12,420", `p1_partition_outline.rst <p1_partition_outline.rst>`_
+   T1, top, placement, -87.6, "-9,945", , , , , `t1_top_reset_net.rst <t1_top_reset_net.rst>`_
+   R1, partition, global route (failed), +27.4 (tree), 0, , "8,055", , , `r01_partition_global_route.rst <r01_partition_global_route.rst>`_
+   R2, partition, detailed route, , , , 234, 3, , `r02_partition_detailed_route.rst <r02_partition_detailed_route.rst>`_
+   R3, partition, final, +31.7, 0, +12.4, 0, 0, , `r03_partition_final_hold.rst <r03_partition_final_hold.rst>`_
+   R4, top, clock tree, +2.6, , , , , , `r04_top_clock_tree.rst <r04_top_clock_tree.rst>`_
+   R5, top, global route, , , , "3,866 then 0", , , `r05_top_global_route.rst <r05_top_global_route.rst>`_
+   R6, top, detailed route, , , , 0, "1,156 unreachable pins, then 0", , `r06_top_detailed_route.rst <r06_top_detailed_route.rst>`_
+   R7, top, final, , , , 0, 0, , `r07_top_clock_loop.rst <r07_top_clock_loop.rst>`_
+   R8, both, final, , , , 0, 0, , `r08_hold_buffers.rst <r08_hold_buffers.rst>`_
+   R9, partition, sign-off, +37.2, 0, +12.2, 0, 0, "12,867", `r09_partition_signoff_first.rst <r09_partition_signoff_first.rst>`_
+   R10, top, final (flat timing), +4.6, , , 0, 0, , `r10_top_trunk_variants.rst <r10_top_trunk_variants.rst>`_
+   R11, both, equivalence, , , , , , , `r11_equivalence.rst <r11_equivalence.rst>`_
+   R12, partition, sign-off, +34.2, 0, +6.9, 0, 0, "12,796", `r12_partition_signoff_second.rst <r12_partition_signoff_second.rst>`_
+   R13, partition, "sign-off, recorded", +34.2, 0, +6.9, 0, 0, "12,796", `signoff_hpce_partition.txt <signoff_hpce_partition.txt>`_
+   R14, top, sign-off, +17.8 (func); -264.7 (shift), , +12.1 (func); -243.7 (shift), 0, 0, "2,542", `signoff_hpce.txt <signoff_hpce.txt>`_
