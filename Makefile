@@ -7,6 +7,7 @@ BUILD := build
 THREADS := 8
 PYTHON := python3
 OPENROAD := openroad
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
