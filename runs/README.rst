@@ -29,3 +29,4 @@ last sign-off run of each level are kept by sign-off in ``signoff.csv``.
    R12, partition, sign-off, +34.2, 0, +6.9, 0, 0, "12,796", `r12_partition_signoff_second.rst <r12_partition_signoff_second.rst>`_
    R13, partition, "sign-off, recorded", +34.2, 0, +6.9, 0, 0, "12,796", `signoff_hpce_partition.txt <signoff_hpce_partition.txt>`_
    R14, top, sign-off, +17.8 (func); -264.7 (shift), , +12.1 (func); -243.7 (shift), 0, 0, "2,542", `signoff_hpce.txt <signoff_hpce.txt>`_
+   R15, both, "final, top slack check", +3.9 (top flow); +14.6 (func); +283.9 (shift), 0, +12.4 (top flow); +12.1 (func FF); +12.1 (shift FF), 0, 0, "12,868 and 2,494", `r15_rebuild_shift_timing.rst <r15_rebuild_shift_timing.rst>`_
