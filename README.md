@@ -9,7 +9,7 @@ copies of the hardened partition `hpce_partition`, which encode them in two fold
 
 ![Top level after routing](doc/images/hpce.png)
 
-The partition's placement is in `doc/images/hpce_partition.png`.
+The partition's routed layout is in `doc/images/hpce_partition.png`.
 
 ## Status
 
