@@ -71,8 +71,7 @@ covers it. Cases that held are listed after the table.
      - serious
      - The ``test_mode`` and BIST request synchronizers are left off the chains, as the divide-by-two register
        is.
-     - The scan shift simulation with ``test_mode`` set through the TAP and both data values (to come with the
-       first full layout pass).
+     - The top's scan shift simulation on the final netlist, with ``test_mode`` set through the TAP.
    * - After ``rst_n`` alone in mid-frame, the client sends the rest of the frame. Counting beats misaligns
        every later frame, and ending the frame at ``client_last`` leaves a partition waiting for beats.
      - serious
@@ -89,7 +88,7 @@ covers it. Cases that held are listed after the table.
        the scan patterns.
      - serious
      - The clock gates' test enable is ``scan_en``.
-     - The structure of the clock gate wrapper; the scan shift simulation (to come).
+     - The structure of the clock gate wrapper and the scan shift simulation.
 
 Cases that held
 ===============
