@@ -39,6 +39,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# chains again from the legal positions, and repair of the scan nets that changed
+restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

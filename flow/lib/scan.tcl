@@ -47,19 +47,21 @@ proc swap_scan_flops {enable_port plain_patterns} {
 # Flops are ordered by nearest neighbour, found through a grid of bins, starting from the flop
 # nearest the south-west corner. Chains then follow the placement around the SRAMs, where an
 # order by coordinates would jump across a pair of them.
-proc nearest_neighbour_order {insts bin_size} {
+proc nearest_neighbour_order {insts bin_size {from {0 0}}} {
   set bin [ord::microns_to_dbu $bin_size]
   set count [llength $insts]
   set start 0
   set start_cost {}
+  lassign $from from_x from_y
   for {set index 0} {$index < $count} {incr index} {
     lassign [[lindex $insts $index] getLocation] x y
     set xs($index) $x
     set ys($index) $y
     lappend bins([expr {$x / $bin}],[expr {$y / $bin}]) $index
-    if {$start_cost eq "" || $x + $y < $start_cost} {
+    set cost [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$start_cost eq "" || $cost < $start_cost} {
       set start $index
-      set start_cost [expr {$x + $y}]
+      set start_cost $cost
     }
   }
   set die [[ord::get_db_block] getDieArea]
@@ -273,21 +275,11 @@ proc clock_branch {inst root_patterns} {
 }
 
 # Scan flops are ordered branch by branch of the clock tree and cut into chains of equal length,
-# so every chain covers one compact region. A lockup latch on the clock of the flop before it
-# sits wherever a chain passes to another branch, and at the end of every chain ahead of its
-# scan_out pin.
-proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus out_bus report} {
-  set db [ord::get_db]
+# so every chain covers one compact region. Each branch after the first starts next to where the
+# one before it ended, so that the chain that passes between them takes one short hop.
+proc scan_flop_order {clock_roots bin_size limit branch_name} {
+  upvar $branch_name branch_of
   set block [ord::get_db_block]
-  set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set channel [expr {$first_channel + $chain}]
-    set in_net($chain) [[$block findBTerm "$in_bus\[$channel\]"] getNet]
-    set out_net($chain) [[$block findBTerm "$out_bus\[$channel\]"] getNet]
-    remove_scan_placeholder $in_net($chain) $out_net($chain)
-  }
-
   set branches [dict create]
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -297,12 +289,22 @@ proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus o
     }
   }
   set flops {}
+  set from {0 0}
   foreach branch [dict keys $branches] {
-    set ordered [nearest_neighbour_order [dict get $branches $branch] $bin_size]
-    set flops [concat $flops [shorten_long_hops $ordered 25.0 $bin_size]]
+    set ordered [nearest_neighbour_order [dict get $branches $branch] $bin_size $from]
+    set flops [concat $flops [shorten_long_hops $ordered $limit $bin_size]]
+    set from [[lindex $flops end] getLocation]
     puts "scan: clock branch $branch, [llength [dict get $branches $branch]] flops"
   }
+  return $flops
+}
 
+# A lockup latch on the clock of the flop before it sits wherever a chain passes to another
+# branch, and at the end of every chain ahead of its scan_out pin.
+proc connect_scan_chains {first_channel chain_count flops branch_name in_nets end_latches out_nets in_bus out_bus report} {
+  upvar $branch_name branch_of
+  set block [ord::get_db_block]
+  set latch_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
   set total [llength $flops]
   set listing [open $report w]
   set worst_hop 0.0
@@ -313,7 +315,7 @@ proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus o
     set channel [expr {$first_channel + $chain}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $flops $first $last]
-    set previous $in_net($chain)
+    set previous [lindex $in_nets $chain]
     set previous_inst ""
     set lockups {}
     foreach inst $members {
@@ -327,7 +329,9 @@ proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus o
         [$lockup findITerm Q] connect $previous
         lappend lockups $lockup
       }
-      [$inst findITerm SI] connect $previous
+      set input [$inst findITerm SI]
+      $input disconnect
+      $input connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]
       if {$previous eq "NULL"} {
@@ -348,12 +352,17 @@ proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus o
       }
       set previous_inst $inst
     }
-    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$channel"]
+    set latch [lindex $end_latches $chain]
+    if {$latch eq ""} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$channel"]
+      [$latch findITerm Q] connect [lindex $out_nets $chain]
+    }
     $latch setLocation {*}[$previous_inst getLocation]
     $latch setPlacementStatus PLACED
-    [$latch findITerm D] connect $previous
-    [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
-    [$latch findITerm Q] connect $out_net($chain)
+    foreach {pin net} [list D $previous CLK [[$previous_inst findITerm CLK] getNet]] {
+      [$latch findITerm $pin] disconnect
+      [$latch findITerm $pin] connect $net
+    }
     puts $listing "chain $channel length [llength $members] lockups [expr {[llength $lockups] + 1}] in $in_bus\[$channel\] out $out_bus\[$channel\]"
     foreach inst $members {
       puts $listing "  [$inst getName]"
@@ -363,4 +372,133 @@ proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus o
   }
   close $listing
   puts "scan: $total flops in $chain_count chains, longest hop [format %.1f $worst_hop] um ($worst_pair), $long_hops hops over 25 um"
+}
+
+proc stitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus out_bus report} {
+  set block [ord::get_db_block]
+  set in_nets {}
+  set out_nets {}
+  set end_latches {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set channel [expr {$first_channel + $chain}]
+    set in_net [[$block findBTerm "$in_bus\[$channel\]"] getNet]
+    set out_net [[$block findBTerm "$out_bus\[$channel\]"] getNet]
+    remove_scan_placeholder $in_net $out_net
+    lappend in_nets $in_net
+    lappend out_nets $out_net
+    lappend end_latches ""
+  }
+  set flops [scan_flop_order $clock_roots $bin_size 25.0 branch_of]
+  connect_scan_chains $first_channel $chain_count $flops branch_of $in_nets $end_latches $out_nets $in_bus $out_bus $report
+}
+
+# The chains are stitched from the global placement, and legalization and repair then move flops by
+# up to 20 um. They are stitched again from the legal positions, each from the net that feeds its
+# first flop to its end latch, with a tighter hop bound that leaves room for the moves of the
+# clock tree stage.
+proc scan_successor {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+          || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+        return $iterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc scan_output_net {inst} {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    return [[$inst findITerm Q] getNet]
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+proc restitch_scan_chains {first_channel chain_count bin_size clock_roots in_bus out_bus limit report} {
+  set block [ord::get_db_block]
+  set in_nets {}
+  set end_latches {}
+  set inner_latches {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set channel [expr {$first_channel + $chain}]
+    set net [[$block findBTerm "$in_bus\[$channel\]"] getNet]
+    set first 1
+    while {1} {
+      set iterm [scan_successor $net]
+      if {$iterm eq ""} {
+        set loads [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+        error "scan chain $channel breaks after net [$net getName] ($loads)"
+      }
+      if {$first} {
+        lappend in_nets [$iterm getNet]
+        set first 0
+      }
+      set inst [$iterm getInst]
+      if {[$inst getName] eq "scan_lockup_$channel"} {
+        lappend end_latches $inst
+        break
+      }
+      if {[string match scan_lockup_* [$inst getName]]} {
+        lappend inner_latches $inst
+      }
+      set net [scan_output_net $inst]
+    }
+  }
+
+  # the inner latches are placed again where the new order changes branch
+  foreach latch $inner_latches {
+    set net [[$latch findITerm Q] getNet]
+    odb::dbInst_destroy $latch
+    if {[llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  set flops [scan_flop_order $clock_roots $bin_size $limit branch_of]
+  connect_scan_chains $first_channel $chain_count $flops branch_of $in_nets $end_latches {} $in_bus $out_bus $report
+  remove_unloaded_buffers
+}
+
+# repair buffers and inverters left with no load by the new order
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+              odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+          }
+          break
+        }
+      }
+    }
+  }
+  puts "scan: $removed buffers and inverters without a load removed"
 }
