@@ -75,8 +75,10 @@ detailed_placement
 # and the TAP's clock get trees of their own.
 set axi_net [[$clock_mux findITerm Y] getNet]
 set tck_net [[$block findBTerm tck] getNet]
+unset_dont_use [concat $clock_cells $clock_root_cell]
 clock_tree_synthesis -clk_nets [list [$root_net getName] [$axi_net getName] [$tck_net getName]] \
   -buf_list $clock_cells -root_buf $clock_root_cell -apply_ndr half {*}[tool_options clock_tree_synthesis]
+set_dont_use [concat $clock_cells $clock_root_cell]
 
 # pins back on the tree
 # The test clock input of the AXI clock mux joins the tree level with the partition clock pins.

@@ -44,8 +44,10 @@ set slew_margin 10
 # The clock is routed on M5 and M6. The platform's clock wire value (51 ohm/um) comes from a
 # thinner layer and overstates the insertion delay, so the clock is estimated on M5 (19 ohm/um).
 set clock_wire_layer M5
-set clock_root_cell BUFx16f_ASAP7_75t_L
-set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+# Clock buffers are SLVT, freed from the bar on SLVT for the tree alone. The tree is a few hundred
+# cells, and SLVT takes about 15% off its insertion delay, which the top's registers wait for too.
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
 
 # Leaves aim at 55 ps at the slow corner, about 40 ps at the typical one against its limit of 60.
