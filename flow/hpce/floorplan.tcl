@@ -141,7 +141,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # bumps
-# One bump sits on each M9 strap every bump pitch. Their centres are the supply's sources.
+# One bump sits on each M9 strap every bump pitch. Its pad feeds the strap over the pad's length,
+# so the sources are points across the strap and along the pad, not the pad's centre alone, whose
+# current would crowd into one node of the strap.
 set sources [open $build_dir/reports/power_sources.toml w]
 foreach net {VDD VSS} {
   set points {}
@@ -151,8 +153,13 @@ foreach net {VDD VSS} {
         continue
       }
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set across [expr {[ord::dbu_to_microns [$box dx]] / 2 - 0.5}]
       for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-        lappend points "\[\"M9\", [format %.3f $x], [format %.3f $y]\]"
+        foreach dx [list -$across 0 $across] {
+          foreach dy [list [expr {-$bump_pad / 2}] [expr {-$bump_pad / 4}] 0 [expr {$bump_pad / 4}] [expr {$bump_pad / 2}]] {
+            lappend points "\[\"M9\", [format %.3f [expr {$x + $dx}]], [format %.3f [expr {$y + $dy}]]\]"
+          }
+        }
       }
     }
   }

@@ -18,17 +18,16 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set bump_pitch 50.0
 
-# Each partition draws about 175 mA (110 mW at 0.63 V), some 11 mA a bump. With M7 straps (0.544
-# um, the widest that the layer takes) every 10.8 um and M8 straps (1.6 um) every 50 um, the first
-# sign-off read 4.7% of drop over a partition, 17 mV of it along M8 between M9 straps and 11 mV
-# along M7 between M8 straps. Four M8 straps to a bump pitch, 2 um wide (the widest that M8 takes),
-# and M7 straps every 5.4 um bring those to about 4 mV. Fed at single bump points, a 1.6 um M9
-# strap then drops some 17 mV along its 25 um to the next bump, and a 6 um strap about 5 mV. A
-# wider one would leave no room for the strap at the east edge of the core.
+# The grid is derived in the specification, section Power grid, from the workload's current at SS
+# (4.4 A/mm2 over a partition, 11 mA a bump). Eight M8 straps of each net to a bump pitch, at the
+# widest that M8 takes, keep the drop along M8 between M9 straps near 1.7 mV, and M7 straps every
+# 5.4 um keep it below 0.1 mV between M8 straps. A bump lands on a 6 um M9 strap with a 16 um pad,
+# which leaves about 2 mV along M9 to the point midway between bumps.
 set m7_pitch 5.4
-set m8_pitch [expr {$bump_pitch / 4}]
+set m8_pitch [expr {$bump_pitch / 8}]
 set m8_width 2.0
 set m9_width 6.0
+set bump_pad 16.0
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh. These
 # are the extraction rules' values, in kilohm per micron.
@@ -67,8 +66,11 @@ set slew_margin 10
 
 # clock tree
 set clock_wire_layer M5
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_root_cell BUFx16f_ASAP7_75t_L
+# The trunk and the root are SLVT, which takes about 40 ps off the insertion delay on the way that
+# every register shares. The branches stay LVT: in SLVT they arrived unevenly at the fast corner,
+# and hold repair took 7.6% of the cell area against 5.1%.
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_root_cell BUFx16f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set trunk_step 120.0
 set trunk_layers M6-M7
