@@ -37,9 +37,8 @@ foreach side $::env(CHECKS) {
   set worst [sta::worst_slack -$path_delay]
   set total [sta::total_negative_slack -$path_delay]
   figure [expr {$worst >= 0}] "$label $side wns [format %.1f $worst] ps, tns [format %.1f $total] ps"
-  if {$worst < 0} {
-    report_checks -path_delay $path_delay -format end -group_path_count 5
-  }
+  report_checks -path_delay $path_delay -format end -group_path_count 5
+  report_checks -path_delay $path_delay -fields {slew cap} -digits 1
 }
 
 # Insertion delay and skew at the registers of each clock. Skew is the spread of the late

@@ -88,14 +88,15 @@ def main():
            f"SLVT {share:.1f}% of cells ({len(slvt)} of {len(cells)}, limit {arguments.slvt_limit:g}%)")
 
     # hold repair
-    hold = [c for c in cells if fnmatch.fnmatchcase(c.name, arguments.hold_pattern)]
-    hold_area = sum(c.master.area for c in hold)
+    # The delay cells are barred from every step but hold repair, so each one of them, whatever its
+    # name, was put in or sized for hold, as was every buffer that hold repair named.
+    named = [c for c in cells if fnmatch.fnmatchcase(c.name, arguments.hold_pattern)]
+    delay = [c for c in cells if c.master.name.startswith("HB") and not fnmatch.fnmatchcase(c.name, arguments.hold_pattern)]
+    hold_area = sum(c.master.area for c in named + delay)
     hold_share = 100.0 * hold_area / cell_area
-    named = {c.name for c in hold}
-    unnamed = sum(1 for c in cells if c.master.name.startswith("HB") and c.name not in named)
     figure(hold_share < arguments.hold_limit,
-           f"hold buffers {hold_share:.2f}% of cell area ({len(hold)} named {arguments.hold_pattern}, "
-           f"{hold_area:.1f} um2, limit {arguments.hold_limit:g}%), {unnamed} other HB cells")
+           f"hold buffers {hold_share:.2f}% of cell area ({len(named)} named {arguments.hold_pattern} and "
+           f"{len(delay)} other delay cells, {hold_area:.1f} um2, limit {arguments.hold_limit:g}%)")
 
     print(f"layout figures of {arguments.def_file}: {misses} misses")
     return 1 if misses else 0

@@ -6,15 +6,49 @@ proc write_flow_checks {checks_path setup_path drc_path} {
   set block [ord::get_db_block]
 
   check_setup -verbose > $setup_path
-  set unconstrained 0
   set loops 0
+  set listed 0
+  set endpoints {}
+  set listing ""
   set report [open $setup_path]
   foreach line [split [read $report] \n] {
-    regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> unconstrained
-    regexp {There (?:is|are) (\d+) combinational loops?} $line -> loops
+    if {[regexp {There (?:is|are) (\d+) (.*)\.$} $line -> count listing]} {
+      if {[regexp {combinational loops?} $listing]} {
+        set loops $count
+      } elseif {[string match "unconstrained endpoint*" $listing]} {
+        set listed $count
+      }
+    } elseif {[string match "unconstrained endpoint*" $listing] && [string match "  *" $line]} {
+      lappend endpoints [string trim $line]
+    }
   }
   close $report
-  puts $checks "unconstrained_endpoints $unconstrained max 0"
+
+  # An input port that drives nothing ends no path, and an output port that is the source of a
+  # generated clock is timed as that clock. Every other endpoint must be constrained.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set unconstrained {}
+  set exempt {}
+  foreach endpoint $endpoints {
+    set bterm [$block findBTerm $endpoint]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      lappend exempt $endpoint
+    } elseif {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT" && $endpoint in $clock_ports} {
+      lappend exempt $endpoint
+    } else {
+      lappend unconstrained $endpoint
+    }
+  }
+  if {[llength $endpoints] != $listed} {
+    set unconstrained [concat $unconstrained "$listed reported, [llength $endpoints] read"]
+  }
+  puts $checks "unconstrained_endpoints [llength $unconstrained] max 0 [lrange $unconstrained 0 4]"
+  puts $checks "figure unread_inputs_and_clock_outputs [llength $exempt] [lrange $exempt 0 11]"
   puts $checks "combinational_loops $loops max 0"
 
   set illegal_macros {}
@@ -110,7 +144,7 @@ proc write_flow_checks {checks_path setup_path drc_path} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
       incr hold_count
       set hold_area [expr {$hold_area + $area}]
     }
