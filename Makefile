@@ -161,11 +161,22 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt $$(MACRO_G
 	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/6_gds.log 2>&1 || { tail -20 $(@D)/logs/6_gds.log; exit 1; }
 
-# pictures
+# pictures: the placement with its density, the supply grid and the clock nets
+image = IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_VIEW=$(2) IMAGE_RESOLUTION=0.25 \
+  LEF_FILES='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(firstword $(subst /, ,$(3))))' \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/lib/image.tcl > $(BUILD)/$(dir $(3))logs/$(notdir $(3))_$(2)_image.log 2>&1
+
+$(BUILD)/%_grid.png: $(BUILD)/%.def flow/lib/image.tcl
+	@echo "grid picture of $*"
+	@$(call image,$<,grid,$*)
+
+$(BUILD)/%_clock.png: $(BUILD)/%.def flow/lib/image.tcl
+	@echo "clock picture of $*"
+	@$(call image,$<,clock,$*)
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/lib/image.tcl
 	@echo "picture of $*"
-	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 LEF_FILES='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$(firstword $(subst /, ,$*)))' \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/lib/image.tcl > $(BUILD)/$(dir $*)logs/$(notdir $*)_image.log 2>&1
+	@$(call image,$<,placement,$*)
 
 # Partition views for the top, from the final layout. Each corner's Liberty is written in a
 # session that has that corner alone.
@@ -186,7 +197,7 @@ stage_files = $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1
 $(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8,$(eval $(word $(index),$(STAGES))-$(level): $(word $(index),$(call stage_files,$(level))))))
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.png))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.png))
-$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.png))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(addprefix $(BUILD)/$(level)/6_final,.png _grid.png _clock.png)))
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level)) check-floorplan-$(level) check-flow-$(level))
 .PHONY: $(STAGES) views early equiv ci-flow check-floorplan check-flow clean versions
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
@@ -229,13 +240,16 @@ ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 ci: ci-source ci-flow ci-early
 
 # Every level from a clean checkout to GDS, then sign-off of the partition and the top, and the project's
-# own checks on the final layouts. A failure does not stop the later steps; the target fails at the end.
+# own checks on the final layouts, then the hand-off views. A failure does not stop the later steps; the
+# target fails at the end.
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 || status=1; \
 	$(SIGNOFF) run signoff/hpce.toml -j 8 || status=1; \
-	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-bist-netlist-hpce CHECK_STAGE=6_final || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 include checks.mk
+include handoff.mk
