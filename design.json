@@ -80,7 +80,8 @@
       "+test=counters",
       "+test=jtag",
       "+test=bist_traffic",
-      "+test=bist_stall"
+      "+test=bist_stall",
+      "+test=bist_late_last"
     ]
   },
   "spec": "doc/specification.rst",

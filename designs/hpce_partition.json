@@ -64,7 +64,8 @@
       "+test=counters",
       "+test=jtag",
       "+test=bist_traffic",
-      "+test=bist_stall"
+      "+test=bist_stall",
+      "+test=bist_late_last"
     ],
     "instance": "dut.u_partition0"
   },

@@ -6,7 +6,9 @@ The block is verified at its ports by one self-checking testbench, ``hpce_tb`` i
 top ``hpce`` as the device under test. Its checks were written from the specification and the interface
 specification, without reference to the RTL. The bench drives the client stream, the AXI4-Lite port and the
 TAP, and it checks every line beat against an encoder model of its own (``tb/hpce_ref_pkg.sv``). The partition
-has no bench of its own and is verified where it stands, inside the top.
+has no bench of its own and is verified where it stands, inside the top. The ports and instance of ``hpce``,
+the clock generators and the TAP scans are written once in ``tb/hpce_harness.svh``, which the four-state
+reset bench and the scan bench of the top include as well.
 
 Reference model
 ===============
@@ -72,6 +74,10 @@ with ``line_first`` and ``line_last`` in place. The checks below are active in e
      - 511 consecutive beats a frame, ``line_first`` on the first and ``line_last`` on the last only
    * - latency
      - last line beat within 2,300 cycles of the frame's last client beat
+   * - fixed latency
+     - a frame of exactly 474 beats whose last beat arrives with no other frame in the block leaves its last
+       line beat exactly D cycles after that beat: 1,574 in partitions 0 and 2, 1,575 in partitions 1 and 3
+       (frame n after ``rst_n`` goes to partition n mod 4)
    * - core reset
      - ``client_ready`` is 0 at every edge of ``clk`` in reset, and ``line_valid`` is 0 after the first edge
        of ``clk`` in reset
@@ -170,6 +176,14 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
        the 4,096-cycle wait, ``client_ready`` is 0 for the 2,560 cycles of March C-, and the rest of the cut
        frame is discarded after the run, up to its ``client_last``.
      - Review case of BIST with the client stopped in mid-frame.
+   * - ``bist_late_last``
+     - The client stops before the last beat of a 52-beat frame and BIST is requested. The last beat comes
+       100 cycles before the 4,096-cycle wait would close the frame, so the padding still runs when the wait
+       expires. The frame counts as one normal short frame with no beat discarded. After the run a frame of
+       514 beats must count as long, and six frames follow one at a time with 20% idle cycles and a random
+       start, each checked for the fixed latency.
+     - BIST wait expiring during the padding of a frame that ended in time. Fixed latency D in every
+       partition.
    * - ``counters``
      - 258 frames of 1 to 473 beats at full rate. FRAMES_IN, FRAMES_OUT and SHORT_FRAMES read 258.
      - Counter carry out of the low byte. Short frames back to back at the line rate.
@@ -213,12 +227,20 @@ Figures
 Mutants
 =======
 
-Sign-off draws mutants over the RTL of each level and runs the bench against each one. The mutants in the
-tables below survived the last draws, and no legal input lets them change an output. Most are guards that the
-pacing rule or the round robin makes redundant. The others change a value that is used an even number of
-times or never stored, or they act only with a failing SRAM, which the SRAM model cannot give.
+Sign-off draws mutants over the RTL of each level and runs the bench against each one. The tables below list
+the survivors of the default draws with this bench. They are misses: no test at the ports was found that
+shows them, and none of them has been proved equivalent. The reason given for each is the argument from the
+specification that no legal input can show it. Most are guards that the pacing rule or the round robin makes
+redundant. The others change a value that is used an even number of times or never stored, or they act only
+with a failing SRAM, which the SRAM model cannot give.
 
-.. list-table:: Top
+The ``bist_late_last`` run and the fixed-latency check were added for these survivors. The fixed-latency
+check catches the write-back ``ready`` inversion, which delays every pass in its partition by one cycle.
+``bist_late_last`` drives the padding state with the BIST wait expired, the only case in which the client
+interface's padding arm sees a change of its other inputs, and it still passes with the mutant of that arm,
+because no beat is accepted while a frame is padded.
+
+.. list-table:: Top, all logic
    :header-rows: 1
    :widths: 35 65
 
@@ -233,16 +255,17 @@ times or never stored, or they act only with a failing SRAM, which the SRAM mode
        frame n - 8, which holds the triangle that frame n will fill, has left 7 x 511 - 2,300 = 1,277 cycles
        before that beat at the latest. Every partition's in_free is then 1 whenever it is tested, and all
        four leave a reset or a BIST run in the same cycle.
-   * - client interface: the padding state's handling of a valid beat
-     - No beat is accepted in the cycle after a short last beat or while padding, because ``client_ready``
-       falls with the short last beat, so the padding state never sees a valid beat.
+   * - client interface: the padding arm never taken in the logic of the long-frame flag
+     - The flag then follows the discard arm, which changes it only with a valid beat. No beat is accepted in
+       the cycle after a short last beat or while padding, because ``client_ready`` falls with the short last
+       beat, so the padding state never sees a valid beat.
    * - ``test_mode`` synchronizer: second stage clocked on the falling edge of ``clk``
      - ``test_mode`` changes half a cycle earlier. Its arrival from ``tck`` is asynchronous, and nothing in
        the specification fixes its latency to a cycle.
    * - corner unit: one bit of a corner accumulator's XOR inverted
      - The accumulator takes exactly 256 samples a frame, so the inversions cancel.
 
-.. list-table:: Partition
+.. list-table:: Partition, all logic
    :header-rows: 1
    :widths: 35 65
 
@@ -256,7 +279,23 @@ times or never stored, or they act only with a failing SRAM, which the SRAM mode
      - ``busy`` stays high for 256 cycles after the write-back with no memory command. Only the next pass in
        the same partition could see it, and that starts at least 4 x 474 = 1,896 cycles after the previous
        fill ended, while pass and write-back take 1,032.
-   * - SRAM wrapper: the check pipeline held clear, or ``bist_we`` inverted at the pins
+
+.. list-table:: Control logic, both levels
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no legal input shows it
+   * - write-back: ``ready`` set again outside its clearing run
+     - It changes nothing, because ``ready`` is already 1 after the first clearing run.
+   * - frame control: the pass counter also counts outside the pass
+     - The counter is cleared at every pass start and read only during the pass.
+   * - BIST controller: ``bist_mode`` not set during the clear cycle
+     - The wrappers clear their fail bits on ``bist_clear`` alone, and no traffic reaches the SRAMs then.
+   * - SRAM wrapper: chip enable always 1
+     - The SRAM also reads while idle, and in the first BIST run after a reset it writes 0 to word 0 during
+       the clear cycle, which the first March element writes again.
+   * - SRAM wrapper: the check pipeline held clear, or ``bist_we`` inverted at the partition pins
      - No read is compared during March C-. This shows only as a missed failure, which needs a failing SRAM.
    * - fold writer: word valid stuck at 1
      - Every extra write goes to the word that the fill writes next, so each word ends with its right value.
@@ -267,23 +306,6 @@ times or never stored, or they act only with a failing SRAM, which the SRAM mode
    * - frame control: ``out_ready`` ignores the ``out_start`` just taken
      - ``out_ready`` falls one cycle later. The output sequencer sends a partition no second ``out_start``
        within 520 cycles.
-
-.. list-table:: Control logic
-   :header-rows: 1
-   :widths: 35 65
-
-   * - mutant
-     - why no legal input shows it
-   * - write-back: ``ready`` inverted, or set again outside its clearing run
-     - Inverted, it alternates every cycle and can delay the start of a pass by one cycle, which the latency
-       checks allow. Set again, it changes nothing, because it is already 1 after the first clearing run.
-   * - frame control: the pass counter also counts outside the pass
-     - The counter is cleared at every pass start and read only during the pass.
-   * - BIST controller: ``bist_mode`` not set during the clear cycle
-     - The wrappers clear their fail bits on ``bist_clear`` alone, and no traffic reaches the SRAMs then.
-   * - SRAM wrapper: chip enable always 1
-     - The SRAM also reads while idle, and in the first BIST run after a reset it writes 0 to word 0 during
-       the clear cycle, which the first March element writes again.
 
 Not covered
 ===========

@@ -8,6 +8,7 @@ module hpce_tb;
   localparam int BIST_LIMIT = 20000;
   localparam int BIST_WAIT_LIMIT = 4096;
   localparam int IDLE_BIST_CYCLES = 2676;
+  localparam int FIXED_LATENCY = 1574;
   localparam int RING = 16;
   localparam int VECTOR_FRAMES = 3;
   localparam int AXI_TIMEOUT = 200;
@@ -35,97 +36,10 @@ module hpce_tb;
   localparam logic [31:0] ID_VALUE = 32'h48504345;
   localparam logic [31:0] IDCODE_VALUE = 32'h14850001;
 
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_BIST = 4'b1000;
-  localparam logic [3:0] IR_SCAN_MODE = 4'b1001;
-  localparam logic [3:0] IR_BYPASS = 4'b1111;
-
-  // ports
-  logic clk;
-  logic rst_n;
-  logic client_valid;
-  logic client_last;
-  logic [255:0] client_data;
-  logic client_ready;
-  logic line_valid;
-  logic line_first;
-  logic line_last;
-  logic [255:0] line_data;
-  logic [11:0] s_axi_awaddr;
-  logic [2:0] s_axi_awprot;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [11:0] s_axi_araddr;
-  logic [2:0] s_axi_arprot;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic axi_aclk;
-  logic axi_aresetn;
-  logic tck;
-  logic tms;
-  logic tdi;
-  logic trst_n;
-  logic tdo;
-  logic scan_en;
-  logic [71:0] scan_in;
-  logic [71:0] scan_out;
-
-  hpce dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .client_valid(client_valid),
-    .client_last(client_last),
-    .client_data(client_data),
-    .client_ready(client_ready),
-    .line_valid(line_valid),
-    .line_first(line_first),
-    .line_last(line_last),
-    .line_data(line_data),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awprot(s_axi_awprot),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arprot(s_axi_arprot),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .axi_aclk(axi_aclk),
-    .axi_aresetn(axi_aresetn),
-    .tck(tck),
-    .tms(tms),
-    .tdi(tdi),
-    .trst_n(trst_n),
-    .tdo(tdo),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "tb/hpce_harness.svh"
 
   // run state
   string test;
-  real clk_period;
   int errors = 0;
   longint cycle = 0;
   bit started = 1'b0;
@@ -137,27 +51,6 @@ module hpce_tb;
       $display("BENCH FAIL at %0.3f ns, cycle %0d, %s: %s", $realtime, cycle, test, message);
     end
   endtask
-
-  // clocks
-  initial begin
-    clk_period = 0.64;
-    void'($value$plusargs("period_ns=%f", clk_period));
-    clk = 1'b0;
-    forever begin
-      #(clk_period / 2.0);
-      clk = ~clk;
-    end
-  end
-
-  initial begin
-    tck = 1'b0;
-    forever begin
-      #(TCK_HALF_LOW);
-      tck = 1'b1;
-      #(TCK_HALF_HIGH);
-      tck = 1'b0;
-    end
-  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -174,6 +67,9 @@ module hpce_tb;
   int latency_allowance [longint];
   int latency_max;
   int latency_frames;
+  int frames_since_reset;
+  int alone_partition [longint];
+  int alone_frames;
 
   payload_t open_payload;
   int open_beats;
@@ -212,6 +108,8 @@ module hpce_tb;
     long_frames = 0;
     discarded_beats = 0;
     first_beat_cycles.delete();
+    frames_since_reset = 0;
+    alone_partition.delete();
   endtask
 
   task automatic check_latency(input longint seq);
@@ -223,6 +121,16 @@ module hpce_tb;
     latency = int'(line_end[seq] - client_end[seq]);
     if (verbose) begin
       $display("frame %0d: latency %0d cycles", seq, latency);
+    end
+    // a full frame with the block to itself has the fixed latency of its partition, one cycle
+    // more in partitions 1 and 3
+    if (alone_partition.exists(seq)) begin
+      alone_frames++;
+      if (latency != FIXED_LATENCY + alone_partition[seq] % 2) begin
+        fail($sformatf("frame %0d alone in partition %0d: latency %0d cycles, expected %0d", seq,
+                       alone_partition[seq], latency, FIXED_LATENCY + alone_partition[seq] % 2));
+      end
+      alone_partition.delete(seq);
     end
     if (latency_allowance.exists(seq)) begin
       if (latency > LATENCY_LIMIT + latency_allowance[seq]) begin
@@ -259,6 +167,10 @@ module hpce_tb;
       expected_line[slot][i] = encoded[i];
     end
     expected_seq[slot] = next_seq;
+    if (ring_count == 0 && !line_busy) begin
+      alone_partition[next_seq] = frames_since_reset % 4;
+    end
+    frames_since_reset++;
     open_seq = next_seq;
     next_seq++;
     ring_count++;
@@ -287,8 +199,10 @@ module hpce_tb;
       if (!open_pushed) begin
         push_frame();
         short_frames++;
+        alone_partition.delete(open_seq);
       end else if (open_beats > PAYLOAD_BEATS) begin
         long_frames++;
+        alone_partition.delete(open_seq);
       end
       frames_in++;
       client_end[open_seq] = cycle;
@@ -303,6 +217,7 @@ module hpce_tb;
     longint start;
 
     push_frame();
+    alone_partition.delete(open_seq);
     short_frames++;
     frames_in++;
     start = (last_beat_cycle > request_cycle) ? last_beat_cycle : request_cycle;
@@ -885,14 +800,6 @@ module hpce_tb;
     end
   end
 
-  task automatic tap_step(input bit tms_value, input bit tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-  endtask
-
   task automatic tap_reset_by_tms();
     logic unused;
 
@@ -904,17 +811,7 @@ module hpce_tb;
   endtask
 
   task automatic tap_shift_ir(input logic [3:0] value, output logic [3:0] captured);
-    logic unused;
-
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, value[i], captured[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_ir_scan(value, captured);
     ir_current = value;
   endtask
 
@@ -927,25 +824,14 @@ module hpce_tb;
     end
   endtask
 
-  task automatic tap_shift_dr(input int length, input logic [63:0] value, output logic [63:0] captured);
-    logic unused;
-
-    captured = '0;
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, value[i], captured[i]);
-    end
-    tap_step(1'b1, 1'b0, unused);
+  always @(tap_dr_update) begin
     tap_update_cycle = cycle;
-    tap_step(1'b0, 1'b0, unused);
-  endtask
+  end
 
   task automatic tap_expect_idcode();
     logic [63:0] captured;
 
-    tap_shift_dr(32, 64'h0, captured);
+    tap_dr_scan(32, 64'h0, captured);
     if (captured[31:0] !== IDCODE_VALUE) begin
       fail($sformatf("IDCODE reads %h, expected %h", captured[31:0], IDCODE_VALUE));
     end
@@ -957,7 +843,7 @@ module hpce_tb;
     if (ir_current != IR_SCAN_MODE) begin
       tap_load_ir(IR_SCAN_MODE);
     end
-    tap_shift_dr(1, {63'b0, value}, captured);
+    tap_dr_scan(1, {63'b0, value}, captured);
     captured_bit = captured[0];
   endtask
 
@@ -971,7 +857,7 @@ module hpce_tb;
     if (ir_current != IR_BIST) begin
       tap_load_ir(IR_BIST);
     end
-    tap_shift_dr(40, {63'b0, request}, captured);
+    tap_dr_scan(40, {63'b0, request}, captured);
     status = captured[39:0];
   endtask
 
@@ -1643,7 +1529,7 @@ module hpce_tb;
         fail($sformatf("IR captured %b, expected 0001", ir_captured));
       end
       pattern = {$urandom, $urandom};
-      tap_shift_dr(16, pattern, captured);
+      tap_dr_scan(16, pattern, captured);
       if (captured[0] !== 1'b0 || captured[15:1] !== pattern[14:0]) begin
         fail($sformatf("instruction %b: shifted %h out for %h in, not one bit of delay", instruction,
                        captured[15:0], pattern[15:0]));
@@ -1739,6 +1625,49 @@ module hpce_tb;
     check_counters();
   endtask
 
+  task automatic run_bist_late_last();
+    bit busy_seen;
+    int frames;
+
+    // the client stops before the last beat of a short frame and sends it 100 cycles before the
+    // wait would close the frame, so the padding still runs when the wait expires
+    client_lengths.push_back(52);
+    client_sources.push_back(-1);
+    wait (client_beat >= 50);
+    client_hold = 1'b1;
+    wait (!client_presenting);
+    if (client_beat != client_length - 1) begin
+      fail($sformatf("client held after %0d of %0d beats, expected all but the last", client_beat,
+                     client_length));
+    end
+    bist_request();
+    wait (cycle >= bist_request_cycle + BIST_WAIT_LIMIT - 100);
+    client_hold = 1'b0;
+    wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    check_bist_result("", 1'b0, 1'b1);
+    if (discarded_beats != 0 || short_frames != 1) begin
+      fail($sformatf("%0d short frames and %0d beats discarded around the BIST wait, expected 1 and 0",
+                     short_frames, discarded_beats));
+    end
+
+    // a long frame, then frames alone with gaps, each on a different phase of the block
+    client_lengths.push_back(PAYLOAD_BEATS + 40);
+    client_sources.push_back(-1);
+    wait_drained(30000);
+    client_gap_percent = 20;
+    frames = 6;
+    for (int i = 0; i < frames; i++) begin
+      repeat ($urandom_range(60, 0)) @(posedge clk);
+      queue_frames(1, PAYLOAD_BEATS);
+      wait_drained(30000);
+    end
+    if (long_frames != 1 || alone_frames != frames) begin
+      fail($sformatf("bench saw %0d long frames and %0d frames alone, expected 1 and %0d", long_frames,
+                     alone_frames, frames));
+    end
+    check_counters();
+  endtask
+
   // watchdog
   initial begin
     string name;
@@ -1754,6 +1683,13 @@ module hpce_tb;
   end
 
   initial begin
+    real period;
+
+    period = 0.64;
+    void'($value$plusargs("period_ns=%f", period));
+    start_clk(period);
+    start_tck(TCK_HALF_LOW, TCK_HALF_HIGH);
+
     errors = 0;
     cycle = 0;
     axi_cycle = 0;
@@ -1762,6 +1698,7 @@ module hpce_tb;
     next_seq = 0;
     latency_max = 0;
     latency_frames = 0;
+    alone_frames = 0;
     client_gap_percent = 0;
     client_hold = 1'b0;
     client_presenting = 1'b0;
@@ -1769,9 +1706,6 @@ module hpce_tb;
     client_length = 0;
     client_source = -1;
     client_beat = 0;
-    client_valid = 1'b0;
-    client_last = 1'b0;
-    client_data = '0;
     axi_background = 1'b0;
     axi_background_done = 1'b0;
     accesses_in_reset = 0;
@@ -1795,21 +1729,7 @@ module hpce_tb;
     bist_done_cycle = 0;
     ir_current = IR_IDCODE;
     tap_state = RESET;
-    s_axi_awaddr = '0;
-    s_axi_awprot = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_arprot = '0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-    tms = 1'b1;
-    tdi = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    idle_inputs();
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     trst_n = 1'b0;
@@ -1843,6 +1763,7 @@ module hpce_tb;
       "jtag": run_jtag();
       "bist_traffic": run_bist_traffic();
       "bist_stall": run_bist_stall();
+      "bist_late_last": run_bist_late_last();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

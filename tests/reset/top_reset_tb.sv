@@ -9,79 +9,7 @@ module top_reset_tb;
   localparam int SETTLE = 16;
   localparam int CHECK_AFTER = 256;
 
-  logic         clk;
-  logic         rst_n;
-  logic         client_ready;
-  logic         line_valid;
-  logic         line_first;
-  logic         line_last;
-  logic [255:0] line_data;
-  logic         s_axi_awready;
-  logic         s_axi_wready;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_bvalid;
-  logic         s_axi_arready;
-  logic [31:0]  s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         s_axi_rvalid;
-  logic         axi_aclk;
-  logic         axi_aresetn;
-  logic         tck;
-  logic         trst_n;
-  logic         tdo;
-  logic [71:0]  scan_out;
-
-  hpce dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .client_valid  (1'b0),
-    .client_last   (1'b0),
-    .client_data   (256'd0),
-    .client_ready  (client_ready),
-    .line_valid    (line_valid),
-    .line_first    (line_first),
-    .line_last     (line_last),
-    .line_data     (line_data),
-    .s_axi_awaddr  (12'd0),
-    .s_axi_awprot  (3'd0),
-    .s_axi_awvalid (1'b0),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (32'd0),
-    .s_axi_wstrb   (4'd0),
-    .s_axi_wvalid  (1'b0),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (1'b1),
-    .s_axi_araddr  (12'd0),
-    .s_axi_arprot  (3'd0),
-    .s_axi_arvalid (1'b0),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (1'b1),
-    .axi_aclk      (axi_aclk),
-    .axi_aresetn   (axi_aresetn),
-    .tck           (tck),
-    .tms           (1'b1),
-    .tdi           (1'b0),
-    .trst_n        (trst_n),
-    .tdo           (tdo),
-    .scan_en       (1'b0),
-    .scan_in       (72'd0),
-    .scan_out      (scan_out)
-  );
-
-  initial begin
-    clk = 1'b0;
-    forever #(PERIOD / 2) clk = ~clk;
-  end
-
-  initial begin
-    tck = 1'b0;
-    forever #(TCK_PERIOD / 2) tck = ~tck;
-  end
+  `include "tb/hpce_harness.svh"
 
   int unknown_cycles;
   int checked_cycles;
@@ -118,6 +46,11 @@ module top_reset_tb;
   endtask
 
   initial begin
+    start_clk(PERIOD);
+    start_tck(TCK_PERIOD / 2, TCK_PERIOD / 2);
+    idle_inputs();
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
     unknown_cycles = 0;
     checked_cycles = 0;
     rst_n = 1'b0;

@@ -5,93 +5,17 @@ module top_scan_tb;
   import scan_check_pkg::*;
 
   localparam real SHIFT_PERIOD = 10.0;
-  localparam real TCK_PERIOD = 20.0;
-  localparam logic [3:0] IR_SCAN_MODE = 4'b1001;
   localparam int CHANNELS = 72;
 
-  logic         clk;
-  logic         rst_n;
-  logic         client_ready;
-  logic         line_valid;
-  logic         line_first;
-  logic         line_last;
-  logic [255:0] line_data;
-  logic         s_axi_awready;
-  logic         s_axi_wready;
-  logic [1:0]   s_axi_bresp;
-  logic         s_axi_bvalid;
-  logic         s_axi_arready;
-  logic [31:0]  s_axi_rdata;
-  logic [1:0]   s_axi_rresp;
-  logic         s_axi_rvalid;
-  logic         axi_aclk;
-  logic         axi_aresetn;
-  logic         tck;
-  logic         tms;
-  logic         tdi;
-  logic         trst_n;
-  logic         tdo;
-  logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
-
-  hpce dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .client_valid  (1'b0),
-    .client_last   (1'b0),
-    .client_data   (256'd0),
-    .client_ready  (client_ready),
-    .line_valid    (line_valid),
-    .line_first    (line_first),
-    .line_last     (line_last),
-    .line_data     (line_data),
-    .s_axi_awaddr  (12'd0),
-    .s_axi_awprot  (3'd0),
-    .s_axi_awvalid (1'b0),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (32'd0),
-    .s_axi_wstrb   (4'd0),
-    .s_axi_wvalid  (1'b0),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (1'b0),
-    .s_axi_araddr  (12'd0),
-    .s_axi_arprot  (3'd0),
-    .s_axi_arvalid (1'b0),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (1'b0),
-    .axi_aclk      (axi_aclk),
-    .axi_aresetn   (axi_aresetn),
-    .tck           (tck),
-    .tms           (tms),
-    .tdi           (tdi),
-    .trst_n        (trst_n),
-    .tdo           (tdo),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
+  `include "tb/hpce_harness.svh"
 
   // registers of the AXI domain on the chains, with their places
   `include "capture_table.svh"
 
   chain_table_t chains;
   int           errors;
-  bit           clock_running;
   logic         load_bits [CHANNELS][];
   logic         expected_qn [CAPTURE_COUNT];
-
-  always begin
-    #(SHIFT_PERIOD / 2);
-    if (clock_running) begin
-      clk = ~clk;
-    end
-  end
 
   task automatic miss(input string message);
     if (errors < 20) begin
@@ -100,33 +24,14 @@ module top_scan_tb;
     errors++;
   endtask
 
-  task automatic tap_step(input logic next_tms, input logic next_tdi, output logic seen_tdo);
-    tms = next_tms;
-    tdi = next_tdi;
-    #(TCK_PERIOD / 2 - 1.0);
-    seen_tdo = tdo;
-    #1.0 tck = 1'b1;
-    #(TCK_PERIOD / 2) tck = 1'b0;
-  endtask
-
   // from Run-Test/Idle through an IR scan and a one-bit DR scan back to Run-Test/Idle
   task automatic set_scan_mode(input logic value, output logic captured);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, IR_SCAN_MODE[bit_index], ignored);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b1, value, captured);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
+    logic [3:0] ir_captured;
+    logic [63:0] dr_captured;
+
+    tap_ir_scan(IR_SCAN_MODE, ir_captured);
+    tap_dr_scan(1, {63'b0, value}, dr_captured);
+    captured = dr_captured[0];
   endtask
 
   // one shift cycle with clk stopped low on either side: drive, sample just before the edge, pulse
@@ -164,16 +69,12 @@ module top_scan_tb;
     errors = 0;
 
     // resets with every clock running
-    clk = 1'b0;
+    start_clk(SHIFT_PERIOD);
     tck = 1'b0;
-    tms = 1'b1;
-    tdi = 1'b0;
+    idle_inputs();
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     trst_n = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    clock_running = 1'b1;
     #(10 * SHIFT_PERIOD);
     rst_n = 1'b1;
     axi_aresetn = 1'b1;
@@ -189,7 +90,7 @@ module top_scan_tb;
     end
     #(10 * SHIFT_PERIOD);
     wait (clk == 1'b0);
-    clock_running = 1'b0;
+    clk_running = 1'b0;
     #(SHIFT_PERIOD / 2);
     scan_en = 1'b1;
     #(SHIFT_PERIOD / 2);
