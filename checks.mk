@@ -148,3 +148,31 @@ CHECK_LEVELS := hpce_partition hpce
 .PHONY: checks
 checks: $(foreach level,$(CHECK_LEVELS),check-reset-rtl-$(level) check-reset-netlist-$(level) check-chains-$(level) \
   check-scan-$(level) check-figures-$(level) check-timing-$(level))
+
+# memory BIST through the TAP in mid-traffic, on the RTL and on the final netlists
+BIST_BENCH := hpce_tb
+BIST_BENCH_FILES := tb/hpce_ref_pkg.sv tb/hpce_tb.sv
+BIST_RUN := +test=bist_traffic +seed=1
+BIST_CYCLE_LIMIT := 20000
+BIST_NETLISTS ?= $(BUILD)/hpce_partition/6_final.v $(BUILD)/hpce/6_final.v
+BIST_TIMEOUT := 30m
+
+$(CHECKS)/hpce/bist_rtl.f: FORCE
+	@$(call file_list,$(STDCELL_MODELS) $(SRAM_MODEL) $(RTL_hpce) $(BIST_BENCH_FILES))
+
+$(CHECKS)/hpce/bist_netlist.f: $(VT_MODELS) $(PHYSICAL_MODELS) FORCE
+	@for netlist in $(BIST_NETLISTS); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
+	@$(call file_list,$(STDCELL_MODELS) $(VT_MODELS) $(PHYSICAL_MODELS) $(SRAM_MODEL) $(BIST_NETLISTS) $(BIST_BENCH_FILES))
+
+# A run passes only with a zero exit, the bench's pass line, no failure line and a BIST cycle count
+# within the limit, so a crash, a time-out or a run that stops early fails.
+check-bist-%-hpce: $(CHECKS)/hpce/bist_%.f
+	@log=$(CHECKS)/hpce/bist_$*.log; \
+	  timeout $(BIST_TIMEOUT) $(call simulate,$<,$(BIST_BENCH),,$(BIST_RUN)) > $$log 2>&1; status=$$?; \
+	  grep -h "^FIGURE\|^BENCH\|ERROR\|FATAL" $$log; \
+	  cycles=$$(sed -n 's/^FIGURE bist_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	  if [ $$status -ne 0 ]; then echo "bist, $*: FAIL, simulation exit $$status"; exit 1; fi; \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "^BENCH FAIL" $$log; then echo "bist, $*: FAIL, no bench pass"; exit 1; fi; \
+	  if [ -z "$$cycles" ]; then echo "bist, $*: FAIL, no cycle count"; exit 1; fi; \
+	  if [ $$cycles -gt $(BIST_CYCLE_LIMIT) ]; then echo "bist, $*: FAIL, $$cycles cycles, limit $(BIST_CYCLE_LIMIT)"; exit 1; fi; \
+	  echo "bist, $*: pass in $$cycles cycles, limit $(BIST_CYCLE_LIMIT)"

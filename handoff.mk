@@ -1,0 +1,72 @@
+# hand-off views of both levels, from the layouts that sign-off judged
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_PRELIMINARY ?=
+HANDOFF_JOBS ?= 2
+HANDOFF_THREADS ?= 4
+HANDOFF_STAGE = $(HANDOFF).new
+HANDOFF_LOGS = $(HANDOFF).logs
+
+signoff_modes = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
+signoff_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' \
+  signoff/$(1).toml $(2))
+
+# Sign-off's own parasitics, one file a corner, are taken once its run has left a report.
+# Otherwise the flow's extraction stands for every corner.
+signoff_out = $(BUILD)/signoff/$(1)
+handoff_spefs = $(if $(and $(wildcard $(call signoff_out,$(1))/report.json),$(wildcard $(call signoff_out,$(1))/parasitics)),\
+  $(foreach corner,$(CORNERS),$(call signoff_out,$(1))/parasitics/$(corner).spef),$(BUILD)/$(1)/6_final.spef)
+
+handoff_sdcs = $(foreach level,$(LEVELS),$(foreach mode,$(call signoff_modes,$(level)),$(level)/sdc/$(mode).sdc))
+HANDOFF_WRITTEN = $(handoff_sdcs) hpce_partition/hpce_partition_scan.txt hpce/hpce_scan.txt hpce/hpce_registers.txt
+
+REGISTER_RTL := rtl/top/hpce_tap.sv rtl/top/hpce_bist_controller.sv rtl/top/hpce_axi_regs.sv rtl/top/hpce.sv
+
+# Besides the files that are copied, the database, the constraints and the register RTL are held to the
+# sign-off run of their level.
+handoff_reads = $(foreach file,$(BUILD)/$(1)/6_final.odb $(call constraint_files,$(1)),--read $(1)=$(file))
+handoff_package = $(PYTHON) scripts/handoff/package.py $(1) --design hpce --levels $(LEVELS) --block hpce_partition=hpce \
+  $(foreach level,$(LEVELS),$(foreach spef,$(call handoff_spefs,$(level)),--spef $(level)=$(spef)) $(call handoff_reads,$(level))) \
+  $(foreach file,$(REGISTER_RTL),--read hpce=$(file)) \
+  --build $(BUILD) --stage $(HANDOFF_STAGE) --output $(HANDOFF) $(if $(filter 1 yes,$(HANDOFF_PRELIMINARY)),--preliminary)
+
+# Nothing here depends on the flow's files, so the hand-off never starts a stage of the flow.
+# A missing view stops it instead.
+.PHONY: handoff handoff-sdc handoff-scan handoff-registers
+handoff:
+	@$(call handoff_package,prepare)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(HANDOFF_JOBS) handoff-sdc handoff-scan handoff-registers
+	@$(call handoff_package,finish) --expect $(HANDOFF_WRITTEN)
+
+# Each mode is read on the final layout and written back as one self-contained SDC, which must
+# read back unchanged in a session of its own.
+handoff-sdc: $(addprefix $(HANDOFF_STAGE)/,$(handoff_sdcs))
+
+# $(call resolve_sdc,LEVEL,SPEF FILES,SDC FILES,OUTPUT,LOG)
+resolve_sdc = $(call layout_env,$(1)) THREADS=$(HANDOFF_THREADS) DATABASE=$(BUILD)/$(1)/6_final.odb SPEF_FILES='$(2)' \
+  MODE_SDC='$(3)' OUTPUT=$(4) $(LAYOUT) scripts/handoff/write_sdc.tcl > $(5) 2>&1 || { tail -5 $(5); exit 1; }
+sdc_level = $(firstword $(subst /, ,$*))
+sdc_logs = $(HANDOFF_LOGS)/$(subst /sdc/,_,$*)
+
+$(HANDOFF_STAGE)/%.sdc:
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call resolve_sdc,$(sdc_level),$(call handoff_spefs,$(sdc_level)),$(call signoff_sdc,$(sdc_level),$(notdir $*)),$@.new,$(sdc_logs).log)
+	@$(call resolve_sdc,$(sdc_level),,$@.new,$(sdc_logs).again.sdc,$(sdc_logs).again.log)
+	@cmp -s $@.new $(sdc_logs).again.sdc || { echo "$(sdc_level) $(notdir $*): the written SDC does not read back unchanged"; exit 1; }
+	@mv $@.new $@
+	@echo "$(sdc_level) $(notdir $*): $$(grep -c . $@) lines of constraints"
+
+# scan chains, the partition's first, since the top's chains pass through it
+handoff_scan = $(PYTHON) scripts/handoff/scan_description.py --design $(1) --def $(BUILD)/$(1)/6_final.def \
+  --lef $(CHECK_LEFS_$(1))
+
+handoff-scan:
+	@$(call handoff_scan,hpce_partition) --output $(HANDOFF_STAGE)/hpce_partition/hpce_partition_scan.txt
+	@$(call handoff_scan,hpce) --block $(HANDOFF_STAGE)/hpce_partition/hpce_partition_scan.txt \
+	  --output $(HANDOFF_STAGE)/hpce/hpce_scan.txt
+
+handoff-registers:
+	@$(PYTHON) scripts/handoff/register_map.py --tap $(word 1,$(REGISTER_RTL)) --bist $(word 2,$(REGISTER_RTL)) \
+	  --registers $(word 3,$(REGISTER_RTL)) --top $(word 4,$(REGISTER_RTL)) --document doc/interface.rst \
+	  --output $(HANDOFF_STAGE)/hpce/hpce_registers.txt
