@@ -54,6 +54,11 @@ inverting scan flops and a lockup latch in its place (1,124 cycles through a par
 low through the shift, so that a partition simulated from its RTL under the top's netlist takes no frame from
 the shifted flops. The port checks pause during the shift, and a power-on reset follows it.
 
+The scan benches in ``tests/scan`` repeat the shift on the final netlists of the partition and the top, with
+each chain's length and inversion taken from the layout. Each channel carries its own pseudo-random sequence
+from ``+seed`` before and after a pass of all zeros and one of all ones, and each ``scan_out`` is compared with
+its own channel's sequence, which shows chains of equal length that are swapped or shorted together.
+
 Checks
 ------
 

@@ -55,9 +55,14 @@ module partition_scan_tb;
     int cycles;
     int segment;
     int delay;
+    int seed;
+    logic expected;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "no +chains=FILE");
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
     end
     chains = read_chains(path);
     if (chains.channels != 16 || chains.first != 0) begin
@@ -76,15 +81,15 @@ module partition_scan_tb;
     cycles = 4 * segment;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int channel = 0; channel < 16; channel++) begin
-        scan_in[channel] = stream_bit(cycle, segment);
+        scan_in[channel] = stream_bit(seed, channel, cycle, segment);
       end
       #(SHIFT_PERIOD / 2 - 1.0);
       for (int channel = 0; channel < 16; channel++) begin
         delay = chains.length[channel];
-        if (cycle >= delay && scan_out[channel] !== (stream_bit(cycle - delay, segment) ^ chains.inverted[channel])) begin
+        expected = stream_bit(seed, channel, cycle - delay, segment) ^ chains.inverted[channel];
+        if (cycle >= delay && scan_out[channel] !== expected) begin
           if (errors < 20) begin
-            $error("chain %0d, cycle %0d: scan_out %b, %b expected", channel, cycle, scan_out[channel],
-                   stream_bit(cycle - delay, segment) ^ chains.inverted[channel]);
+            $error("chain %0d, cycle %0d: scan_out %b, %b expected", channel, cycle, scan_out[channel], expected);
           end
           errors++;
         end

@@ -45,14 +45,26 @@ package scan_check_pkg;
     return result;
   endfunction
 
-  // flush pattern 0011, then all zeros, all ones and the flush pattern again, each as long as the
-  // longest chain
-  function automatic logic stream_bit(int cycle, int segment);
+  function automatic int unsigned scramble(int unsigned value);
+    value ^= value >> 16;
+    value *= 32'h7feb352d;
+    value ^= value >> 15;
+    value *= 32'h846ca68b;
+    value ^= value >> 16;
+    return value;
+  endfunction
+
+  // bits of a channel's own pseudo-random sequence, then all zeros, all ones and the channel's sequence
+  // again, each as long as the longest chain
+  function automatic logic stream_bit(int seed, int channel, int cycle, int segment);
+    int unsigned value;
     case (cycle / segment)
-      0, 3: return cycle % 4 >= 2;
       1: return 1'b0;
       2: return 1'b1;
-      default: return 1'b0;
+      default: begin
+        value = scramble(scramble(scramble(seed) + channel) + cycle);
+        return value[0];
+      end
     endcase
   endfunction
 

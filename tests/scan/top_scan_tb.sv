@@ -99,10 +99,13 @@ module top_scan_tb;
     segment = chains.longest;
     cycles = 4 * segment;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      shift_cycle({CHANNELS{stream_bit(cycle, segment)}}, seen);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        bits[channel] = stream_bit(seed, channel, cycle, segment);
+      end
+      shift_cycle(bits, seen);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         delay = chains.length[channel];
-        expected = stream_bit(cycle - delay, segment) ^ chains.inverted[channel];
+        expected = stream_bit(seed, channel, cycle - delay, segment) ^ chains.inverted[channel];
         if (cycle >= delay && seen[channel] !== expected) begin
           miss($sformatf("chain %0d, cycle %0d: scan_out %b, %b expected", channel, cycle, seen[channel], expected));
         end
