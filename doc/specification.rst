@@ -430,14 +430,21 @@ Test
 Scan
 ----
 
-Every register is on a scan chain except the TAP's registers, the divide-by-two register and the synchronizers
-that carry ``test_mode`` and the BIST request into ``clk``. These set and hold the test mode, so shifting must
-not change them. Muxed-D scan flops are used. The clock gates' test enable is ``scan_en``, so the gates are
+Every register is on a scan chain except the TAP's registers, the registers of the clock and reset unit (the
+divide-by-two register and the reset synchronizers) and the synchronizers that carry ``test_mode`` and the
+BIST request into ``clk``. These set and hold the test mode and the resets, so shifting must not change them. Muxed-D scan flops are used. The clock gates' test enable is ``scan_en``, so the gates are
 open in shift and follow their functional enables in capture, and a fault in an enable is seen by the
 patterns. Each partition instance has 16 chains and the top has 8, for the tester's 72 channels (channels
 16p to 16p + 15 belong to partition p, 64 to 71 to the top). Each chain is within 2% of its group's mean
 length and is stitched in placement order with no flop-to-flop hop over 25 um. A lockup latch ends every
 partition chain before its ``scan_out`` pin, and sits wherever a top chain passes between clock branches.
+
+The chains are stitched twice. The first stitch follows the global placement, so that the repairs see the
+scan nets. Legalization and repair then move flops by up to 20 um, so the chains are stitched again from the
+legal positions: the flops of each clock branch are ordered by nearest neighbour, with each branch starting
+next to the end of the one before it, long hops are removed by reversing stretches of the order (a 2-opt move)
+with a bound of 20 um, and the order is cut into chains of equal length. The nets that changed are then
+repaired again.
 
 Memory BIST
 -----------
@@ -485,3 +492,69 @@ Power enters from M9 bumps at a 50 um pitch. Each level has M1 and M2 rails and 
 partition's supply pins are its M6 straps. The top adds M7 straps that land on the partitions' M6 and an M8 and
 M9 mesh. The IR-drop limit of 3% at 1.25 times peak power is 2.4% at the workload's power, shared as 1.9% for
 the top and 0.5% for the partition.
+
+A partition's utilization is the area of its standard cells (taps included) and SRAMs over its core area,
+measured on the placed layout, before the clock tree and hold repair add cells. The outline was sized for
+62% so measured, and the final layout's figure is reported beside it.
+
+Clock tree
+----------
+
+The partition's tree is built from its clock pin at the middle of the south edge with SLVT buffers, which
+take its insertion delay from about 275 ps to about 230 ps. At the top, the trunk from the clock pin to the
+root at the centre and the root buffer are SLVT, since every register shares them. The top's branches stay
+LVT: built in SLVT they arrived less evenly at the fast corner, and hold repair needed half as many buffers
+again. The SLVT cells are freed from the bar on SLVT for the tree builder alone.
+
+Power grid
+----------
+
+The grid is sized from the workload's current at SS. A partition draws 110 mW, which is 174 mA at 0.63 V, or
+4.4 A/mm2 over its 0.0393 mm2. The whole block draws 495 mW. Each rail has a bump every 50 um in both
+directions, so a bump over a partition carries about 11 mA. The sign-off analysis takes 0.40 ohm a square for
+M7 to M9 (0.38 for M6), 8.2 ohm a cut for V6 and V7 and 6.3 ohm for V8.
+
+Current flows from a bump's pad into its M9 strap, along M9 to the M8 straps, along M8 to the M7 straps,
+and down through V7 and V6 onto the partition's M6 supply pins. The worst point lies midway between two
+bumps along M9 and midway between two M9 straps along M8. Each strap is fed from both ends and drawn on
+evenly, so its drop is I R L / 8 for the current I that it carries over its fed span L at a resistance R a
+micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - geometry
+     - current
+     - drop (mV)
+   * - M9 strap
+     - 6 um wide, bumps 50 um apart with a 16 um pad, so 34 um unfed
+     - 7.5 mA over the unfed span
+     - 2.1
+   * - M8 straps
+     - 2 um wide, 8 a bump pitch for each net (6.25 um), 50 um between M9 straps
+     - 1.4 mA a strap
+     - 1.7
+   * - M7 straps
+     - 0.544 um wide, 5.4 um apart, 6.25 um between M8 straps
+     - 0.15 mA a strap
+     - 0.1
+   * - V7, M8 to M7
+     - at least two cuts a crossing
+     - 0.15 mA
+     - 0.6
+   * - V6, M7 to the partition's M6 pins
+     - at least two cuts a crossing (M6 pins 4.32 um apart)
+     - 0.10 mA
+     - 0.4
+   * - sum
+     -
+     -
+     - 4.9 (0.79%)
+
+The sum stays below the top's 1.9% share (12.0 mV) with a wide margin, and below the 1.5% that the grid aims
+at to leave room for the estimate. The largest terms are the two top layers. M8 is limited to straps 2 um
+wide, so its drop is set by their pitch: at four straps a bump pitch it was 3.5 mV. The first grid of this
+design fed each bump at its centre alone, which crowds a bump's 11 mA into one node of a 6 um strap and
+added about 3 mV there. A bump's pad covers the strap for 16 um, and the sources are spread over it.
+
