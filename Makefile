@@ -228,6 +228,8 @@ clean:
 SIGNOFF := signoff
 SIGNOFF_CI := $(BUILD)/signoff-ci
 SOURCE_CHECKS := lock,design,bench,coverage,mutants
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS :=
 
 .PHONY: ci ci-source ci-early $(foreach level,$(LEVELS),ci-source-$(level) ci-early-$(level))
 $(foreach level,$(LEVELS),$(eval ci-source-$(level): ; \
@@ -245,8 +247,8 @@ ci: ci-source ci-flow ci-early
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
-	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 || status=1; \
-	$(SIGNOFF) run signoff/hpce.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/hpce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-bist-netlist-hpce CHECK_STAGE=6_final || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
