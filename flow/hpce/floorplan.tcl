@@ -124,7 +124,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset 12.0
+# M9 takes straps of 2 um at most, so each bump lands on a group of them, one net a group
+foreach net {VSS VDD} centre [list 12.0 [expr {12.0 + $bump_pitch / 2}]] {
+  set first [expr {$centre - ($m9_straps - 1) * ($m9_width + $m9_spacing) / 2}]
+  for {set strap 0} {$strap < $m9_straps} {incr strap} {
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$first + $strap * ($m9_width + $m9_spacing)}]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -141,9 +148,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # bumps
-# One bump sits on each M9 strap every bump pitch. Its pad feeds the strap over the pad's length,
-# so the sources are points across the strap and along the pad, not the pad's centre alone, whose
-# current would crowd into one node of the strap.
+# One bump sits on each pair of M9 straps every bump pitch. Its pad feeds the straps over the pad's
+# length, so the sources are points across each strap and along the pad, not the pad's centre alone,
+# whose current would crowd into one node of a strap.
 set sources [open $build_dir/reports/power_sources.toml w]
 foreach net {VDD VSS} {
   set points {}

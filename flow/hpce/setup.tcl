@@ -21,12 +21,15 @@ set bump_pitch 50.0
 # The grid is derived in the specification, section Power grid, from the workload's current at SS
 # (4.4 A/mm2 over a partition, 11 mA a bump). Eight M8 straps of each net to a bump pitch, at the
 # widest that M8 takes, keep the drop along M8 between M9 straps near 1.7 mV, and M7 straps every
-# 5.4 um keep it below 0.1 mV between M8 straps. A bump lands on a 6 um M9 strap with a 16 um pad,
-# which leaves about 2 mV along M9 to the point midway between bumps.
+# 5.4 um keep it below 0.1 mV between M8 straps. A bump lands with a 16 um pad on a pair of M9 straps,
+# each 2 um wide (the widest that the rules allow on M9) and 3 um apart, which leaves about 3 mV along
+# M9 to the point midway between bumps.
 set m7_pitch 5.4
 set m8_pitch [expr {$bump_pitch / 8}]
 set m8_width 2.0
-set m9_width 6.0
+set m9_width 2.0
+set m9_spacing 3.0
+set m9_straps 2
 set bump_pad 16.0
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of the mesh. These
