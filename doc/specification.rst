@@ -527,10 +527,10 @@ micron.
      - geometry
      - current
      - drop (mV)
-   * - M9 strap
-     - 6 um wide, bumps 50 um apart with a 16 um pad, so 34 um unfed
+   * - M9 straps
+     - a pair of 2 um straps under each bump, bumps 50 um apart with a 16 um pad, so 34 um unfed
      - 7.5 mA over the unfed span
-     - 2.1
+     - 3.2
    * - M8 straps
      - 2 um wide, 8 a bump pitch for each net (6.25 um), 50 um between M9 straps
      - 1.4 mA a strap
@@ -550,11 +550,12 @@ micron.
    * - sum
      -
      -
-     - 4.9 (0.79%)
+     - 6.0 (0.95%)
 
 The sum stays below the top's 1.9% share (12.0 mV) with a wide margin, and below the 1.5% that the grid aims
-at to leave room for the estimate. The largest terms are the two top layers. M8 is limited to straps 2 um
-wide, so its drop is set by their pitch: at four straps a bump pitch it was 3.5 mV. The first grid of this
-design fed each bump at its centre alone, which crowds a bump's 11 mA into one node of a 6 um strap and
-added about 3 mV there. A bump's pad covers the strap for 16 um, and the sources are spread over it.
+at to leave room for the estimate. The largest terms are the two top layers. M8 and M9 take straps of at
+most 2 um, so their drop is set by the number of straps: at four M8 straps a bump pitch the M8 term was
+3.5 mV, and each bump lands on two M9 straps, 3 um apart, which its pad covers. The first grid of this design
+fed each bump at its centre alone, which crowds a bump's 11 mA into one node of a strap and added about 3 mV
+there. A bump's pad covers the straps for 16 um, and the sources are spread over it.
 

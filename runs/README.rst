@@ -30,3 +30,6 @@ last sign-off run of each level are kept by sign-off in ``signoff.csv``.
    R13, partition, "sign-off, recorded", +34.2, 0, +6.9, 0, 0, "12,796", `signoff_hpce_partition.txt <signoff_hpce_partition.txt>`_
    R14, top, sign-off, +17.8 (func); -264.7 (shift), , +12.1 (func); -243.7 (shift), 0, 0, "2,542", `signoff_hpce.txt <signoff_hpce.txt>`_
    R15, both, "final, top slack check", +3.9 (top flow); +14.6 (func); +283.9 (shift), 0, +12.4 (top flow); +12.1 (func FF); +12.1 (shift FF), 0, 0, "12,868 and 2,494", `r15_rebuild_shift_timing.rst <r15_rebuild_shift_timing.rst>`_
+   R16, both, "sign-off (partition); power and IR (top); own checks", +38.9 (partition); +0.9 (flat), 0, +13.5 (partition); +12.4 (flat FF), 0, 0, "12,868 and 2,494", `r16_baseline.rst <r16_baseline.rst>`_
+   R17, both, "sign-off, recorded; own checks", +38.7 (partition); +17.8 (top); -3.0 (flat), 0, +6.8 (partition); +12.4 (top); +12.6 (flat FF), 0, 0, "12,798 and 2,502", `r17_closure.rst <r17_closure.rst>`_
+   R18, top, "final, own checks; DRC and IR not yet judged", +2.8 (top flow); -3.4 (flat), 0, +12.6 (top flow); +12.6 (flat FF), 0, 0, "2,502", `r18_m9_pairs.rst <r18_m9_pairs.rst>`_
