@@ -10,14 +10,9 @@ module top_reset_tb;
   localparam int CHECK_AFTER = 256;
 
   `include "tb/hpce_harness.svh"
+  `include "tests/reset/reset_check.svh"
 
-  int unknown_cycles;
-  int checked_cycles;
-  string first_unknown;
-
-  // handshake outputs are checked inside reset too, the rest once the reset synchronizers have released
-  task automatic check_outputs(input int cycle, input bit in_reset);
-    string names;
+  task automatic unknown_outputs(input bit in_reset, output string names);
     names = "";
     if ($isunknown(client_ready)) names = {names, " client_ready"};
     if ($isunknown(line_valid)) names = {names, " line_valid"};
@@ -36,13 +31,12 @@ module top_reset_tb;
       if ($isunknown(s_axi_rdata)) names = {names, " s_axi_rdata"};
       if ($isunknown(axi_aclk)) names = {names, " axi_aclk"};
     end
-    checked_cycles++;
-    if (names != "") begin
-      if (unknown_cycles == 0) begin
-        first_unknown = $sformatf("cycle %0d:%s", cycle, names);
-      end
-      unknown_cycles++;
-    end
+  endtask
+
+  task automatic release_resets();
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    trst_n = 1'b1;
   endtask
 
   initial begin
@@ -51,35 +45,12 @@ module top_reset_tb;
     idle_inputs();
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
-    unknown_cycles = 0;
-    checked_cycles = 0;
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     trst_n = 1'b0;
 
     // all three resets together, then released between edges
-    for (int cycle = 0; cycle < RESET_CYCLES + CHECK_AFTER; cycle++) begin
-      @(posedge clk);
-      #(PERIOD / 4);
-      if (cycle == RESET_CYCLES) begin
-        rst_n = 1'b1;
-        axi_aresetn = 1'b1;
-        trst_n = 1'b1;
-      end
-      if (cycle >= CHECK_FROM && cycle < RESET_CYCLES) begin
-        check_outputs(cycle, 1'b1);
-      end
-      if (cycle >= RESET_CYCLES + SETTLE) begin
-        check_outputs(cycle, 1'b0);
-      end
-    end
-
-    $display("reset, top: %0d cycles checked (from cycle %0d of %0d in reset, and from %0d after it), %0d with an unknown output%s",
-             checked_cycles, CHECK_FROM, RESET_CYCLES, SETTLE, unknown_cycles,
-             unknown_cycles == 0 ? "" : {", first at ", first_unknown});
-    if (unknown_cycles != 0) begin
-      $fatal(1, "an output is unknown after reset");
-    end
+    run_reset_check("top");
     $finish;
   end
 
