@@ -334,6 +334,10 @@ and a run starts on each change of the updated bit from 0 to 1 that arrives whil
 SCAN_MODE register sets ``test_mode`` when updated and captures its current value. Test-Logic-Reset, reached
 by ``trst_n`` or by TMS, clears SCAN_MODE and the BIST request and selects IDCODE.
 
+``test_mode`` reaches ``clk`` through a synchronizer of two rising-edge registers: an update of SCAN_MODE
+acts from the second rising edge of ``clk`` after the ``tck`` edge that made it, neither earlier nor later.
+The same holds for the BIST request.
+
 BIST run
 ========
 
@@ -362,6 +366,11 @@ Resets
 Each reset can be asserted alone at any time. No port accepts a transfer while the logic behind it is in reset.
 At power-up, ``rst_n`` and ``axi_aresetn`` must be low together for at least four ``clk`` cycles, which starts
 the clock divider, and the TAP must be reset by ``trst_n`` or by five cycles of TMS high.
+
+While both are low, ``axi_aclk`` stays low. Its first rising edge comes at the third rising edge of ``clk``
+after the first of the two is released, through the divider's reset synchronizer. While ``test_mode`` is 1
+that synchronizer is bypassed: the first rising edge comes at the first rising edge of ``clk`` after both the
+release and the edge from which ``test_mode`` acts, if that is earlier than the third edge after the release.
 
 .. list-table::
    :header-rows: 1
