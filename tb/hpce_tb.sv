@@ -533,6 +533,62 @@ module hpce_tb;
     end
   end
 
+  // response phase: ready after a random delay, then one beat taken
+  task automatic set_response_ready(input bit read, input bit value);
+    if (read) begin
+      s_axi_rready = value;
+    end else begin
+      s_axi_bready = value;
+    end
+  endtask
+
+  task automatic axi_response(input bit read, input logic [11:0] address, output bit completed,
+                              inout logic [1:0] response, inout logic [31:0] data);
+    bit taken;
+    logic [1:0] beat_response;
+    logic [31:0] beat_data;
+    int waited;
+    int delay;
+
+    completed = 1'b0;
+    delay = $urandom_range(ready_delay_max, ready_delay_min);
+    set_response_ready(read, delay == 0);
+    waited = 0;
+    forever begin
+      @(negedge axi_aclk);
+      if (read) begin
+        taken = s_axi_rvalid === 1'b1 && s_axi_rready;
+        beat_response = s_axi_rresp;
+      end else begin
+        taken = s_axi_bvalid === 1'b1 && s_axi_bready;
+        beat_response = s_axi_bresp;
+      end
+      beat_data = s_axi_rdata;
+      axi_edge();
+      if (axi_aresetn !== 1'b1) begin
+        return;
+      end
+      if (taken) begin
+        set_response_ready(read, 1'b0);
+        response = beat_response;
+        if (read) begin
+          data = beat_data;
+        end
+        completed = 1'b1;
+        return;
+      end
+      if (delay > 0) begin
+        delay--;
+        set_response_ready(read, delay == 0);
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s %h", read ? "no read data for" : "no write response for", address));
+        return;
+      end
+    end
+  endtask
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int order, output logic [1:0] response, output bit completed,
                            output int unsigned accept_cycle);
@@ -540,10 +596,8 @@ module hpce_tb;
     bit w_done;
     bit aw_now;
     bit w_now;
-    bit b_now;
-    logic [1:0] b_value;
+    logic [31:0] unused_data;
     int waited;
-    int delay;
 
     completed = 1'b0;
     response = 2'bxx;
@@ -601,45 +655,14 @@ module hpce_tb;
       end
     end
 
-    delay = $urandom_range(ready_delay_max, ready_delay_min);
-    s_axi_bready = (delay == 0);
-    waited = 0;
-    forever begin
-      @(negedge axi_aclk);
-      b_now = s_axi_bvalid === 1'b1 && s_axi_bready;
-      b_value = s_axi_bresp;
-      axi_edge();
-      if (axi_aresetn !== 1'b1) begin
-        write_channel_busy = 1'b0;
-        return;
-      end
-      if (b_now) begin
-        s_axi_bready = 1'b0;
-        response = b_value;
-        completed = 1'b1;
-        break;
-      end
-      if (delay > 0) begin
-        delay--;
-        s_axi_bready = (delay == 0);
-      end
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no write response for %h", address));
-        break;
-      end
-    end
+    axi_response(1'b0, address, completed, response, unused_data);
     write_channel_busy = 1'b0;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                           output bit completed, output int unsigned accept_cycle);
     bit ar_now;
-    bit r_now;
-    logic [31:0] r_data;
-    logic [1:0] r_value;
     int waited;
-    int delay;
 
     completed = 1'b0;
     response = 2'bxx;
@@ -680,36 +703,7 @@ module hpce_tb;
       end
     end
 
-    delay = $urandom_range(ready_delay_max, ready_delay_min);
-    s_axi_rready = (delay == 0);
-    waited = 0;
-    forever begin
-      @(negedge axi_aclk);
-      r_now = s_axi_rvalid === 1'b1 && s_axi_rready;
-      r_data = s_axi_rdata;
-      r_value = s_axi_rresp;
-      axi_edge();
-      if (axi_aresetn !== 1'b1) begin
-        read_channel_busy = 1'b0;
-        return;
-      end
-      if (r_now) begin
-        s_axi_rready = 1'b0;
-        data = r_data;
-        response = r_value;
-        completed = 1'b1;
-        break;
-      end
-      if (delay > 0) begin
-        delay--;
-        s_axi_rready = (delay == 0);
-      end
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no read data for %h", address));
-        break;
-      end
-    end
+    axi_response(1'b1, address, completed, response, data);
     read_channel_busy = 1'b0;
   endtask
 
