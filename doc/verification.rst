@@ -169,8 +169,21 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
    * - ``jtag``
      - The scan shift through all 72 channels, then IDCODE after reset, IR capture value, one bit of delay
        through BYPASS and through an unused code, SCAN_MODE write and read-back with ``test_mode`` seen in
-       STATUS, the BIST register before any run, and IDCODE again after a reset through TMS.
+       STATUS, the BIST register before any run, and IDCODE again after a reset through TMS. The run then
+       continues with the steps of ``test_mode_start``, because sign-off takes at most twelve runs.
      - TAP requirements. Scan channels in shift.
+   * - ``test_mode_start``
+     - ``rst_n`` and ``axi_aresetn`` are lowered together three times, and ``axi_aclk`` must stay low until
+       one of them rises. With ``test_mode`` 0, ``axi_aclk`` must first rise at the third rising edge of
+       ``clk`` after ``rst_n`` rises. SCAN_MODE is then set through the TAP, and ``rst_n`` rises three
+       quarters of a ``clk`` period after the first rising edge of ``clk`` that follows the update.
+       ``axi_aclk`` must first rise at the third rising edge after the update. The update is the rising edge
+       of ``tck`` that leaves Update-DR, taken from the bench's TAP state. The bench waits in Run-Test/Idle
+       until that edge falls at least 100 ps from every rising edge of ``clk``, and fails the run if it
+       does not. With ``test_mode`` set earlier, ``axi_aclk`` must first rise at the first rising edge after
+       ``axi_aresetn`` rises. SCAN_MODE is cleared, and a power-on reset and one frame follow.
+     - Start of ``axi_aclk`` after the power-on reset, in and out of test mode. Latency of ``test_mode``
+       from the update of SCAN_MODE.
    * - ``bist_traffic``
      - BIST requested through the TAP in mid-traffic, with the client at full rate. Every frame accepted before
        the run leaves intact and none is cut short, the run passes with no fail bit, and traffic after it is
@@ -239,8 +252,10 @@ specification that no legal input can show it. Most are guards that the pacing r
 redundant. The others change a value that is used an even number of times or never stored, or they act only
 with a failing SRAM, which the SRAM model cannot give.
 
-The ``bist_late_last`` run and the fixed-latency check were added for these survivors. The fixed-latency
-check catches the write-back ``ready`` inversion, which delays every pass in its partition by one cycle.
+The ``bist_late_last`` run, the ``test_mode_start`` steps and the fixed-latency check were added for these
+survivors. The fixed-latency check catches the write-back ``ready`` inversion, which delays every pass in its
+partition by one cycle. ``test_mode_start`` catches the ``test_mode`` synchronizer with its second stage
+clocked on the falling edge of ``clk``, which starts ``axi_aclk`` one ``clk`` edge early in test mode.
 ``bist_late_last`` drives the padding state with the BIST wait expired, the only case in which the client
 interface's padding arm sees a change of its other inputs, and it still passes with the mutant of that arm,
 because no beat is accepted while a frame is padded.
@@ -264,9 +279,6 @@ because no beat is accepted while a frame is padded.
      - The flag then follows the discard arm, which changes it only with a valid beat. No beat is accepted in
        the cycle after a short last beat or while padding, because ``client_ready`` falls with the short last
        beat, so the padding state never sees a valid beat.
-   * - ``test_mode`` synchronizer: second stage clocked on the falling edge of ``clk``
-     - ``test_mode`` changes half a cycle earlier. Its arrival from ``tck`` is asynchronous, and nothing in
-       the specification fixes its latency to a cycle.
    * - corner unit: one bit of a corner accumulator's XOR inverted
      - The accumulator takes exactly 256 samples a frame, so the inversions cancel.
 

@@ -1564,6 +1564,184 @@ module hpce_tb;
     check_counters();
   endtask
 
+  // start of axi_aclk after the power-on reset
+  realtime clk_rise_time;
+  realtime dr_update_time;
+  realtime axi_rise_time;
+  bit axi_rise_seen;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // tap_state still holds Update-DR at the edge that leaves it, which is the edge of the update
+  always @(posedge tck) begin
+    if (trst_n === 1'b1 && tap_state == UPDATE_DR) begin
+      dr_update_time = $realtime;
+    end
+  end
+
+  always @(posedge axi_aclk) begin
+    if (!axi_rise_seen) begin
+      axi_rise_time = $realtime;
+      axi_rise_seen = 1'b1;
+    end
+  end
+
+  function automatic real clk_edge_distance(input realtime moment);
+    real phase;
+
+    phase = moment - clk_rise_time;
+    phase = phase - clk_period * $floor(phase / clk_period);
+    return (phase < clk_period - phase) ? phase : clk_period - phase;
+  endfunction
+
+  // both resets are lowered while axi_aclk is low, so that it must not rise again
+  task automatic enter_power_on(input int edges);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    if (axi_aclk !== 1'b0) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+    end
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    axi_rise_seen = 1'b0;
+    repeat (edges) @(posedge clk);
+  endtask
+
+  task automatic release_power_on(input bit axi_first);
+    if (axi_rise_seen || axi_aclk !== 1'b0) begin
+      fail("axi_aclk rose while rst_n and axi_aresetn were both low");
+    end
+    if (axi_first) begin
+      axi_aresetn = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+    end
+  endtask
+
+  // Counts the rising edges of clk from now to the first rising edge of axi_aclk. One reset is released
+  // a delay after edge release_edge, where edge 0 is now.
+  task automatic expect_axi_start(input string name, input bit axi_first, input int release_edge,
+                                  input real release_delay, input int expected);
+    realtime edge_time;
+    int edges;
+
+    edges = 0;
+    edge_time = $realtime;
+    if (release_edge == 0) begin
+      #(release_delay);
+      release_power_on(axi_first);
+    end
+    for (int i = 1; i <= expected + 4 && edges == 0; i++) begin
+      @(posedge clk);
+      edge_time = $realtime;
+      if (i == release_edge) begin
+        #(release_delay);
+        release_power_on(axi_first);
+      end else begin
+        #(clk_period / 4.0);
+      end
+      if (axi_rise_seen) begin
+        edges = i;
+      end
+    end
+
+    if (verbose) begin
+      $display("%s: axi_aclk first rose at %0.3f ns, rising clk edge %0d", name, axi_rise_time, edges);
+    end
+    if (edges == 0) begin
+      fail($sformatf("%s: axi_aclk did not rise within %0d clk edges", name, expected + 4));
+    end else if (axi_rise_time != edge_time) begin
+      fail($sformatf("%s: axi_aclk rose at %0.3f ns, not with the rising clk edge at %0.3f ns", name,
+                     axi_rise_time, edge_time));
+    end else if (edges != expected) begin
+      fail($sformatf("%s: axi_aclk first rose at rising clk edge %0d, expected %0d", name, edges, expected));
+    end
+  endtask
+
+  task automatic run_test_mode_start();
+    logic captured;
+    logic unused;
+    logic [31:0] status;
+    real distance;
+    real best;
+    int idle_cycles;
+
+    // test_mode 0: the divider waits for its reset synchronizer
+    enter_power_on(6);
+    @(posedge clk);
+    expect_axi_start("rst_n released, test_mode 0", 1'b0, 0, 0.23, 3);
+    repeat (4) @(posedge clk);
+
+    // The update edge of SCAN_MODE is kept at least 100 ps from every rising edge of clk, by waiting
+    // in Run-Test/Idle, because the two clocks drift by 173 ps a tck cycle.
+    enter_power_on(6);
+    if (ir_current != IR_SCAN_MODE) begin
+      tap_load_ir(IR_SCAN_MODE);
+    end
+    best = 0.0;
+    idle_cycles = 0;
+    for (int i = 0; i < 8; i++) begin
+      distance = clk_edge_distance($realtime + (i + 6) * (tck_low + tck_high));
+      if (distance > best) begin
+        best = distance;
+        idle_cycles = i;
+      end
+    end
+    repeat (idle_cycles) begin
+      tap_step(1'b0, 1'b0, unused);
+    end
+    tap_scan_mode(1'b1, captured);
+    if (captured !== 1'b0) begin
+      fail("SCAN_MODE captured 1 after reset");
+    end
+
+    // rst_n released between the first and second rising clk edges after the update
+    #(0.01);
+    distance = clk_edge_distance(dr_update_time);
+    if ($realtime - dr_update_time > 0.02) begin
+      fail("the SCAN_MODE scan did not end at its update edge");
+    end else if (distance < 0.1) begin
+      fail($sformatf("SCAN_MODE update %0.3f ns from a rising clk edge, at least 0.1 ns needed", distance));
+    end
+    $display("note: SCAN_MODE updated at %0.3f ns, %0.3f ns from a rising clk edge, after %0d idle cycles",
+             dr_update_time, distance, idle_cycles);
+    expect_axi_start("SCAN_MODE updated, rst_n released before the second clk edge", 1'b0, 1,
+                     0.75 * clk_period, 3);
+    repeat (4) @(posedge axi_aclk);
+    #(AXI_SKEW);
+    axi_aresetn = 1'b1;
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.test_mode is not 1 with SCAN_MODE set");
+    end
+
+    // test_mode 1 and acting: the first clk edge after the release
+    enter_power_on(6);
+    @(posedge clk);
+    expect_axi_start("axi_aresetn released, test_mode 1", 1'b1, 0, 0.41, 1);
+    repeat (4) @(posedge clk);
+
+    // functional mode again
+    tap_scan_mode(1'b0, captured);
+    if (captured !== 1'b1) begin
+      fail("SCAN_MODE does not read back 1");
+    end
+    power_on_reset();
+    tap_reset_by_tms();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[4:3] !== 2'b10) begin
+      fail($sformatf("STATUS reads %h after the power-on reset, expected client_ready 1 and test_mode 0",
+                     status));
+    end
+    queue_frames(1, PAYLOAD_BEATS);
+    wait_drained(30000);
+    check_counters();
+  endtask
+
   task automatic run_bist_traffic();
     bit busy_seen;
     logic [31:0] status;
@@ -1704,6 +1882,10 @@ module hpce_tb;
     axi_background_done = 1'b0;
     accesses_in_reset = 0;
     tap_update_cycle = 0;
+    clk_rise_time = 0.0;
+    dr_update_time = 0.0;
+    axi_rise_time = 0.0;
+    axi_rise_seen = 1'b0;
     axi_edge_seen = 1'b0;
     axi_edge_time = 0.0;
     power_on_time = 0.0;
@@ -1754,10 +1936,15 @@ module hpce_tb;
       "tap_reset": run_tap_reset();
       "registers": run_registers();
       "counters": run_counters();
-      "jtag": run_jtag();
+      // sign-off takes twelve runs at most, so the jtag run also takes the start of axi_aclk
+      "jtag": begin
+        run_jtag();
+        run_test_mode_start();
+      end
       "bist_traffic": run_bist_traffic();
       "bist_stall": run_bist_stall();
       "bist_late_last": run_bist_late_last();
+      "test_mode_start": run_test_mode_start();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
