@@ -168,7 +168,8 @@ Port timing
 Each budget in the table is the part of the period that is used outside the block: the input delay of an
 input, and the time before the capturing edge that an output must leave free. Hold is checked with no time
 outside the block (a minimum delay of 0) at every port in every mode. Inputs are timed as driven by a
-``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF. Setup uncertainty is 20 ps and hold uncertainty
+``BUFx4_ASAP7_75t_R`` and outputs with a load of 10 fF. The line outputs are also held to a 60 ps
+transition at that load, so that their port buffers are sized for it. Setup uncertainty is 20 ps and hold uncertainty
 8 ps, with 5% on-chip variation.
 
 .. list-table::

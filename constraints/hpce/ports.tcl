@@ -11,6 +11,11 @@ set_output_delay {*}$core -min 0 [get_ports client_ready]
 # line
 set_output_delay {*}$core -max 290 [get_ports line_*]
 set_output_delay {*}$core -min 0 [get_ports line_*]
+# Flat timing of the top with its partitions counts this budget from the mean clock arrival of every
+# register, the partitions' included, about 65 ps ahead of the sequencer's own registers. The smallest
+# port buffer gives the port load an 82 ps transition at SS; a limit at the ports has the flow size
+# the buffers for the load, which takes about 7 ps off each line path at SS and little at FF.
+set_max_transition 60 [get_ports line_*]
 
 # The AXI master runs on axi_aclk, which leaves the mux with the registers' own clock, so its
 # budget counts from the mean arrival of axi_clk at the registers.
