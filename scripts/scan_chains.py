@@ -193,12 +193,14 @@ def main():
     figure(not stray, f"{len(enables) - len(stray)} of {len(enables)} scan and clock-gate enables driven from scan_en"
            + (f" (first miss {stray[0]})" if stray else ""))
 
-    # hops
+    # hops, with each chain's length and longest hop, and every hop over the limit
     longest = 0.0
     longest_pair = ""
     long_hops = 0
-    for elements in chains.values():
+    for channel, elements in sorted(chains.items()):
         previous = None
+        chain_longest = 0.0
+        chain_pair = "no hop between flops of this level"
         for element in elements:
             if element[0] == "block":
                 previous = None
@@ -206,11 +208,16 @@ def main():
                 continue
             if previous is not None:
                 hop = distance(previous, element[1])
+                pair = f"{previous.name} to {element[1].name}"
+                if hop > chain_longest:
+                    chain_longest, chain_pair = hop, pair
                 if hop > longest:
-                    longest, longest_pair = hop, f"{previous.name} to {element[1].name}"
+                    longest, longest_pair = hop, pair
                 if hop > arguments.hop_limit:
                     long_hops += 1
+                    print(f"long hop {hop:.1f} um in chain {channel}: {pair}")
             previous = element[1]
+        print(f"chain {channel}: {lengths[channel]} flops, longest own hop {chain_longest:.1f} um ({chain_pair})")
     figure(long_hops == 0, f"longest flop-to-flop hop {longest:.1f} um ({longest_pair}), "
            f"{long_hops} hops over {arguments.hop_limit:g} um")
 
