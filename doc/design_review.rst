@@ -103,6 +103,6 @@ the derated access, and a registered request about 505 ps.
 
 Open after the review: the insertion delay over the path from the southwest corner to the far registers of
 the northeast partition, and the split of the IR-drop limit between the levels, were left to the layout. The
-insertion delay is measured by the project's clock check on each final layout (547.0 ps against 645 ps in
-run R17), and the top's grid is derived from the workload's current in the specification, section Power
+insertion delay is measured by the project's clock check on each final layout (560.2 ps against 645 ps in
+run R19), and the top's grid is derived from the workload's current in the specification, section Power
 grid, and measured by sign-off's IR check.

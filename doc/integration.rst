@@ -315,36 +315,36 @@ the release build.
      - run
    * - insertion delay, ``clk``
      - 645 ps
-     - 547.0 ps
-     - R17 layout, flat timing
+     - 560.2 ps
+     - R19 layout, flat timing
    * - insertion delay, AXI clock
      - 765 ps
-     - 639.0 ps
-     - R17 layout, flat timing
+     - 640.6 ps
+     - R19 layout, flat timing
    * - skew within a partition
      - 60 ps
      - 35.2 ps
-     - R17 layout
+     - R19 layout
    * - skew across partitions
      - 120 ps
-     - 46.7 ps
-     - R17 layout, flat timing
+     - 49.0 ps
+     - R19 layout, flat timing
    * - static IR drop of the top (estimate)
      - 1.9%
-     - 1.085% (6.83 mV, VSS), with 6 um M9 straps; not yet measured with the pairs of 2 um straps
-     - R17 sign-off
+     - 1.12% (7.03 mV, VSS); 1.04% (6.56 mV, VDD)
+     - R19 sign-off
    * - static IR drop of the partition (estimate)
      - 0.5%
      - 0.342% (2.16 mV)
-     - R17 sign-off
+     - R19 sign-off
    * - partition chain length
      - 2% from the mean
      - 1,122 and 1,123 flops
-     - R17 layout
+     - R19 layout
    * - top chain length
      - 2% from the mean
      - 452 and 453 flops
-     - R17 layout
+     - R19 layout
    * - channels whose ``scan_out`` is inverted
      -
      - as the hand-off's scan chain description gives
@@ -352,4 +352,4 @@ the release build.
    * - BIST cycles in mid-traffic, final netlists
      - 20,000
      - 3,981
-     - R17 netlists
+     - R19 netlists

@@ -559,3 +559,7 @@ most 2 um, so their drop is set by the number of straps: at four M8 straps a bum
 fed each bump at its centre alone, which crowds a bump's 11 mA into one node of a strap and added about 3 mV
 there. A bump's pad covers the straps for 16 um, and the sources are spread over it.
 
+Sign-off's static IR check on the R19 layout, with the sources over each bump's pad, measured 6.56 mV
+(1.04%) on VDD and 7.03 mV (1.12%) on VSS, the worst point over ``u_partition0``, at 496.8 mW, against the
+derived 6.0 mV and the 12.0 mV limit.
+

@@ -14,61 +14,50 @@ same three pictures of the partition. They are made by `make final-hpce final-hp
 
 ## Status
 
-The design is not signed off. The partition gave SIGNOFF PASS in a whole, recorded sign-off run (R17). The
-top's whole, recorded run on the same build (R17) passed 27 checks, slack in every mode and corner, IR drop
-and all four goals among them, but failed DRC on its M9 straps, which were 6 um wide against the rule's 2 um,
-and left the mutant item open (25 of 30 caught, 26 needed). The M9 straps were then rebuilt as pairs of 2 um
-straps (R18). Sign-off's DRC, IR, power and slack checks were started on the R18 layout and had not ended
-when this commit was made, so the R18 layout is not yet judged by sign-off. No whole sign-off of the top has
-been run on it.
+Both levels give SIGNOFF PASS in whole, recorded sign-off runs on the release build (R19): the partition in
+28 checks and the top in 29, every mode and corner, DRC, IR drop, mutants and the goals among them. The
+design is still not signed off as a whole, because the project's own scan-hop check misses at both levels
+(below); every other own check passes on the same layouts.
 
-Every figure below comes from run R17, the layouts that the two whole sign-off runs judged, except where R18
-is named. The sign-off figures of both levels are recorded in `runs/signoff.csv`. The records are in `runs/`.
+Every figure below comes from run R19: a clean clone built from an empty build folder, whose layouts both
+sign-off runs and the own checks judged. The sign-off figures of both levels are recorded in
+`runs/signoff.csv`, and the sign-off output in `runs/signoff_hpce_partition.txt` and `runs/signoff_hpce.txt`.
+The records are in `runs/`.
 
 | target | limit | partition | top | measured by |
 |---|---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | 0 ps | +38.7 ps | +17.8 ps | sign-off |
-| hold slack, every mode, SS, TT and FF | 0 ps | +6.8 ps | +12.4 ps | sign-off |
-| static IR drop | 0.5% partition, 1.9% top | 0.342% | 1.085% (6.83 mV, VSS); R18 not yet measured | sign-off (estimate: typical-only SRAM power) |
+| setup slack, every mode, SS with 5% OCV | 0 ps | +38.7 ps | +19.0 ps | sign-off |
+| hold slack, every mode, SS, TT and FF | 0 ps | +6.8 ps | +11.1 ps | sign-off |
+| static IR drop | 0.5% partition, 1.9% top | 0.342% (2.16 mV) | 1.12% (7.03 mV, VSS) | sign-off (estimate: typical-only SRAM power) |
 | die area (outline) | 39,343 and 234,370 um2 | 39,342.8 um2 | 234,369.4 um2 | sign-off goal |
-| flat timing across the hierarchy, SS setup and FF hold | 0 ps | | setup -3.0 ps (func, capture, mbist, jtag), hold +12.6 ps | own check (`make checks`) |
-| clock insertion delay | 645 ps (765 ps divided) | 231.2 ps | 547.0 ps clk, 639.0 ps axi_clk | own check |
-| skew within a partition and across | 60 ps and 120 ps | 35.2 ps | 46.7 ps across | own check |
+| DRC | no class beyond a stock block's | pass | pass | sign-off |
+| mutants caught | 26 of 30 | 27 of 30 | 26 of 30 | sign-off |
+| flat timing across the hierarchy, SS setup and FF hold | 0 ps | +30.6 ps, +7.5 ps | +6.3 ps, +11.9 ps (every mode) | own check (`make checks`) |
+| clock insertion delay | 645 ps (765 ps divided) | 231.2 ps | 560.2 ps clk, 640.6 ps axi_clk | own check |
+| skew within a partition and across | 60 ps and 120 ps | 35.2 ps | 49.0 ps across | own check |
 | SLVT share of cells | 25% | 0.7% | 0.1% | own check |
-| hold buffers and delay cells | under 7% of cell area | 1.45% | 6.00% | own check |
-| partition utilization (cells and SRAMs over the core) | 62% | 62.0% placed, 62.8% final | | own check |
+| hold buffers and delay cells | under 7% of cell area | 1.45% | 5.38% | own check |
+| partition utilization (cells and SRAMs over the core) | 62% (+-2) | 62.8% | | own check |
 | plain channel width | 12 um | | 11.99 um | own check |
 | scan chains, each within 2% of its group's mean | 16 a partition, 8 at the top | 16, 0.08% | 8, 0.14% | own check |
-| scan hop, flop to flop | 25 um | 42.5 um (3 hops over) | 217.8 um (16 hops over) | own check |
+| scan hop, flop to flop | 25 um | 42.5 um (3 hops over) | 246.2 um (10 hops over) | own check |
 | scan shift through every chain, final netlists | 0 mismatches | 0 in 16 chains | 0 in 72 chains | own check |
 | no unknown control output after reset, final netlists | 0 | 0 | 0 | own check |
 | frame period on the line | 511 cycles | | 511 | bench, workload |
 | last client beat to last line beat | 2,300 cycles | | 1,796 (workload), 2,266 worst | bench, workload |
 | memory BIST on 36 SRAMs | 20,000 cycles | | 3,981 (RTL and final netlists) | bench and own check |
-| DRC | no class beyond a stock block's | pass | R17: 24 M9.W.5 (6 um M9 straps); R18 not yet measured | sign-off |
-| mutants caught | 26 of 30 | 27 of 30 | 25 of 30 | sign-off |
-| cells | | 73,949 | 17,172 own, 272,680 in all | sign-off |
+| power at SS, workload | | 110.2 mW | 496.8 mW | sign-off |
+| cells | | 73,949 | 17,159 own, 272,680 in all | sign-off |
 
 Open items, each in `signoff/pending` with its cause:
 
-- DRC of the top: R17 failed rule M9.W.5 on its 6 um M9 straps. R18 rebuilt them as pairs of 2 um straps,
-  which the derivation in the specification puts at 6.0 mV (0.95%); sign-off has not yet judged the R18
-  layout, and a whole recorded run of the top on it is the next step.
-- The bench catches 25 of the top's 30 drawn mutants against the 26 needed. No test at the ports shows the
-  five survivors, and an equivalence proof of one of them ended undecided, so they stand as misses (the
-  verification document, section Mutants).
-- Flat timing of the top with the four partitions misses setup by 3.0 ps (3.4 ps on R18) on three line
-  outputs in the func, capture, mbist and jtag modes. In the flat netlist the port budget counts from the mean
-  clock arrival of every register, the partitions' included, which the SLVT partition trees made 64 ps
-  earlier than the launching register; the top's own constraints, with the partitions as abstracts, count it
-  from the top's registers, where sign-off passes. A setup margin in the flow's repair was tried and lost in
-  detailed routing.
-- Scan hops exceed 25 um: 3 in each partition (longest 42.5 um) and 16 at the top (longest 217.8 um), where
-  the top's registers stand in islands 36 to 90 um apart along the strips and the spine.
-- The testbenches still repeat a few blocks (the AXI handshake loops of the top bench, the reset check loop of
-  the two reset benches, and the partition's port list in its reset and scan benches), which were not
-  factored out in this round.
-- `make signoff` has not been run from a clean checkout, and no release has been tagged.
+- Scan hops exceed 25 um: 3 in each partition (longest 42.5 um), where the nearest-neighbour order runs into a
+  dead end and jumps back, and 10 at the top (longest 246.2 um), where the top's registers stand in islands
+  along the strips and the spine and a chain must cross from the distributor's group to the sequencer's. A
+  fix needs the chains assigned to regions before ordering and, at the top, compact groups for the units'
+  registers; both change the placement and were not tried in R19.
+- The top bench still repeats the address-phase loop of its AXI write and read tasks (the duplicates
+  listing), which was not factored out in this round.
 
 ## Building
 
@@ -83,7 +72,10 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views of both levels (`doc/handoff.rst`) |
 
 `make ci` took 39.5 minutes from a clean clone of commit 1b2cdf5 on this machine's 15 cores, while a sign-off
-run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030).
+run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, 24 minutes for commit 58224ee).
+`make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of commit 58224ee in R19: both levels reached
+GDS, and the partition's sign-off passed and was recorded; the top's run was stopped for the line outputs'
+transition limit, and the top was rebuilt and signed off at commit d2a96ad (the record R19 in `runs/`).
 
 Build results go to `build/`, which can be a link to a cache folder. A stage runs again only when the content of
 its inputs changes.
