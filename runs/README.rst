@@ -34,3 +34,4 @@ last sign-off run of each level are kept by sign-off in ``signoff.csv``.
    R17, both, "sign-off, recorded; own checks", +38.7 (partition); +17.8 (top); -3.0 (flat), 0, +6.8 (partition); +12.4 (top); +12.6 (flat FF), 0, 0, "12,798 and 2,502", `r17_closure.rst <r17_closure.rst>`_
    R18, top, "final, own checks; DRC and IR not yet judged", +2.8 (top flow); -3.4 (flat), 0, +12.6 (top flow); +12.6 (flat FF), 0, 0, "2,502", `r18_m9_pairs.rst <r18_m9_pairs.rst>`_
    R19, both, "release build; sign-off, recorded; own checks", +38.7 (partition); +19.0 (top); +6.3 (flat), 0, +6.8 (partition); +11.1 (top); +11.9 (flat FF), 0, 0, "12,798 and 2,555", `r19_release.rst <r19_release.rst>`_
+   R20, both, "make signoff from a clean checkout: sign-off, recorded; own checks; hand-off", +38.7 (partition); +19.0 (top); +6.3 (flat), 0, +6.8 (partition); +11.1 (top); +11.9 (flat FF), 0, 0, "12,798 and 2,555", `r20_make_signoff.rst <r20_make_signoff.rst>`_

@@ -20,7 +20,9 @@ design is still not signed off as a whole, because the project's own scan-hop ch
 (below); every other own check passes on the same layouts.
 
 Every figure below comes from run R19: a clean clone built from an empty build folder, whose layouts both
-sign-off runs and the own checks judged. The sign-off figures of both levels are recorded in
+sign-off runs and the own checks judged. Run R20, `make signoff SIGNOFF_FLAGS=--record` in one call from a
+clean checkout of commit a8c8ef0, gave the same figures, both SIGNOFF PASS lines and the hand-off views; it
+exits with 2 because of the scan-hop misses. The sign-off figures of both levels are recorded in
 `runs/signoff.csv`, and the sign-off output in `runs/signoff_hpce_partition.txt` and `runs/signoff_hpce.txt`.
 The records are in `runs/`.
 
@@ -72,10 +74,9 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views of both levels (`doc/handoff.rst`) |
 
 `make ci` took 39.5 minutes from a clean clone of commit 1b2cdf5 on this machine's 15 cores, while a sign-off
-run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, 24 minutes for commit 58224ee).
-`make signoff SIGNOFF_FLAGS=--record` ran from a clean clone of commit 58224ee in R19: both levels reached
-GDS, and the partition's sign-off passed and was recorded; the top's run was stopped for the line outputs'
-transition limit, and the top was rebuilt and signed off at commit d2a96ad (the record R19 in `runs/`).
+run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, 28 minutes for commit a8c8ef0).
+`make signoff SIGNOFF_FLAGS=--record` took 131 minutes from a clean clone of commit a8c8ef0 (R20 in
+`runs/`), and exited with 2 on the scan-hop check alone.
 
 Build results go to `build/`, which can be a link to a cache folder. A stage runs again only when the content of
 its inputs changes.
