@@ -74,7 +74,7 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views of both levels (`doc/handoff.rst`) |
 
 `make ci` took 39.5 minutes from a clean clone of commit 1b2cdf5 on this machine's 15 cores, while a sign-off
-run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, 28 minutes for commit a8c8ef0).
+run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, and 28 minutes for commit a8c8ef0 beside a sign-off run).
 `make signoff SIGNOFF_FLAGS=--record` took 131 minutes from a clean clone of commit a8c8ef0 (R20 in
 `runs/`), and exited with 2 on the scan-hop check alone.
 
