@@ -30,6 +30,8 @@ set scan_bin 5.0
 set scan_clock_roots {}
 
 # timing
+# setup is repaired to this margin, in ps
+set setup_margin 0
 # The first mode is the mission mode, whose constraints the flow reads at every stage. Shift is
 # timed beside it from the clock tree on, for hold. Capture, memory test and JTAG run on the
 # mission mode's clocks and budgets and are left to sign-off, where each mode has a session of its

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 report_clock_latency > $build_dir/reports/4_cts_tree.txt
 report_clock_skew >> $build_dir/reports/4_cts_tree.txt
 repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # hold repair

@@ -37,7 +37,7 @@ repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # chains again from the legal positions, and repair of the scan nets that changed
@@ -45,7 +45,7 @@ restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
