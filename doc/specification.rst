@@ -439,12 +439,19 @@ patterns. Each partition instance has 16 chains and the top has 8, for the teste
 length and is stitched in placement order with no flop-to-flop hop over 25 um. A lockup latch ends every
 partition chain before its ``scan_out`` pin, and sits wherever a top chain passes between clock branches.
 
-The chains are stitched twice. The first stitch follows the global placement, so that the repairs see the
-scan nets. Legalization and repair then move flops by up to 20 um, so the chains are stitched again from the
-legal positions: the flops of each clock branch are ordered by nearest neighbour, with each branch starting
-next to the end of the one before it, long hops are removed by reversing stretches of the order (a 2-opt move)
-with a bound of 20 um, and the order is cut into chains of equal length. The nets that changed are then
-repaired again.
+The chains are stitched two or three times. The first stitch follows the global placement, so that the repairs see
+the scan nets. Once the flops are legal, every edge of their minimum spanning tree that is longer than 10 um
+(a gap between two groups of flops) is closed by a row of the nearest flops, moved into it 7 um apart: any
+order crosses such a gap out and back, so the row carries two lanes. The chains are then stitched again. At the top
+they are stitched a third time after the clock tree and its setup repair, which move flops there by up to
+13 um, so that hold repair sees the final scan nets; the partition's flops move little after placement. Each stitch orders all scan flops of the level together along their minimum
+spanning tree: a depth-first walk emits a flop on the way down at even depth and on the way back at odd depth,
+so that two flops one after the other are at most three tree edges apart, and or-opt moves (a run of one to
+three flops moved between two neighbours) and 2-opt moves (a stretch reversed) then shorten the order without
+making any hop longer than 20 um. The order is cut into chains of equal length, and a lockup latch sits
+wherever it changes clock branch. A nearest-neighbour order, used before, ran into dead ends and jumped back
+across the block. The line pins take 160 um of the east edge, level with the spine: spread over the whole
+edge, they drew their registers into a sparse column whose gaps no order could cross within the limit.
 
 Memory BIST
 -----------

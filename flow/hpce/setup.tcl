@@ -52,6 +52,10 @@ set scan_chain_count 8
 set scan_chain_offset 64
 set scan_plain_patterns {u_tap.* u_sync_test_mode.* u_sync_bist_req.* u_clock_reset.*}
 set scan_bin 5.0
+# Gaps between groups of flops wider than 10 um get a row of flops 7 um apart, so that an order out
+# and back across them keeps its hops near 14 um, within the 25 um limit with room for legalization.
+set scan_gap 10.0
+set scan_gap_spacing 7.0
 
 # The AXI domain is clocked through the test clock mux, a branch of its own.
 set scan_clock_roots {u_clock_reset.u_clock_mux.u_mux}

@@ -27,6 +27,10 @@ set scan_chain_count 16
 set scan_chain_offset 0
 set scan_plain_patterns {}
 set scan_bin 5.0
+# Gaps between groups of flops wider than 10 um get a row of flops 7 um apart, so that an order out
+# and back across them keeps its hops near 14 um, within the 25 um limit with room for legalization.
+set scan_gap 10.0
+set scan_gap_spacing 7.0
 set scan_clock_roots {}
 
 # timing

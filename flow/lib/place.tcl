@@ -40,7 +40,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# chains again from the legal positions, and repair of the scan nets that changed
+# gaps between groups of flops closed, and the chains stitched again from the legal positions, with
+# repair of the scan nets that changed
+close_scan_gaps $scan_gap $scan_gap_spacing $scan_bin
+detailed_placement
 restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
 detailed_placement
 estimate_parasitics -placement

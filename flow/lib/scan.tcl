@@ -44,148 +44,69 @@ proc swap_scan_flops {enable_port plain_patterns} {
   puts "scan: $swapped flops swapped, $kept kept plain"
 }
 
-# Flops are ordered by nearest neighbour, found through a grid of bins, starting from the flop
-# nearest the south-west corner. Chains then follow the placement around the SRAMs, where an
-# order by coordinates would jump across a pair of them.
-proc nearest_neighbour_order {insts bin_size {from {0 0}}} {
-  set bin [ord::microns_to_dbu $bin_size]
-  set count [llength $insts]
-  set start 0
-  set start_cost {}
-  lassign $from from_x from_y
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [[lindex $insts $index] getLocation] x y
-    set xs($index) $x
-    set ys($index) $y
-    lappend bins([expr {$x / $bin}],[expr {$y / $bin}]) $index
-    set cost [expr {abs($x - $from_x) + abs($y - $from_y)}]
-    if {$start_cost eq "" || $cost < $start_cost} {
-      set start $index
-      set start_cost $cost
-    }
-  }
-  set die [[ord::get_db_block] getDieArea]
-  set reach [expr {max([$die dx], [$die dy]) / $bin + 1}]
-  set current $start
-  set ordered {}
-  while {1} {
-    lappend ordered [lindex $insts $current]
-    set key [expr {$xs($current) / $bin}],[expr {$ys($current) / $bin}]
-    set bins($key) [lsearch -all -inline -not -exact $bins($key) $current]
-    if {[llength $ordered] == $count} {
-      break
-    }
-    set column [expr {$xs($current) / $bin}]
-    set row [expr {$ys($current) / $bin}]
-    set best ""
-    set best_distance 0
-    for {set ring 0} {$ring <= $reach} {incr ring} {
-      if {$best ne "" && ($ring - 1) * $bin > $best_distance} {
-        break
-      }
-      for {set dx -$ring} {$dx <= $ring} {incr dx} {
-        for {set dy -$ring} {$dy <= $ring} {incr dy} {
-          if {max(abs($dx), abs($dy)) != $ring || ![info exists bins([expr {$column + $dx}],[expr {$row + $dy}])]} {
-            continue
-          }
-          foreach other $bins([expr {$column + $dx}],[expr {$row + $dy}]) {
-            set distance [expr {abs($xs($other) - $xs($current)) + abs($ys($other) - $ys($current))}]
-            if {$best eq "" || $distance < $best_distance} {
-              set best $other
-              set best_distance $distance
-            }
-          }
-        }
-      }
-    }
-    set current $best
-  }
-  return $ordered
+# The order and the moves that close gaps come from scan_order.py, which reads each flop's centre.
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# A nearest-neighbour order leaves a few long hops where it had to come back for flops that it
-# passed by. Each hop over the limit is removed by a 2-opt move where one is found: the order is
-# reversed between the hop and a flop near its start whose successor lies near its end, or a flop
-# near its end whose predecessor lies near its start.
-proc shorten_long_hops {insts limit bin_size} {
-  set count [llength $insts]
-  set bin [ord::microns_to_dbu $bin_size]
-  set limit [ord::microns_to_dbu $limit]
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [[lindex $insts $index] getLocation] x y
-    set xs($index) $x
-    set ys($index) $y
-    set order($index) $index
-    set where($index) $index
-    lappend bins([expr {$x / $bin}],[expr {$y / $bin}]) $index
+proc write_flop_centres {insts path} {
+  set file [open $path w]
+  set index 0
+  foreach inst $insts {
+    puts $file "$index [join [flop_centre $inst]]"
+    incr index
   }
-  set reach [expr {$limit / $bin + 1}]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set moved 0
-    for {set position 0} {$position < $count - 1} {incr position} {
-      set a $order($position)
-      set b $order([expr {$position + 1}])
-      set hop [expr {abs($xs($a) - $xs($b)) + abs($ys($a) - $ys($b))}]
-      if {$hop <= $limit} {
-        continue
-      }
-      set best ""
-      set best_cost $hop
-      foreach anchor [list $a $b] shift {0 1} {
-        set column [expr {$xs($anchor) / $bin}]
-        set row [expr {$ys($anchor) / $bin}]
-        for {set dx -$reach} {$dx <= $reach} {incr dx} {
-          for {set dy -$reach} {$dy <= $reach} {incr dy} {
-            if {![info exists bins([expr {$column + $dx}],[expr {$row + $dy}])]} {
-              continue
-            }
-            foreach c $bins([expr {$column + $dx}],[expr {$row + $dy}]) {
-              set other_position [expr {$where($c) - $shift}]
-              if {$other_position < 0 || ($other_position >= $position - 1 && $other_position <= $position + 1)} {
-                continue
-              }
-              set e $order($other_position)
-              set cost [expr {abs($xs($a) - $xs($e)) + abs($ys($a) - $ys($e))}]
-              if {$other_position < $count - 1} {
-                set d $order([expr {$other_position + 1}])
-                set cost [expr {max($cost, abs($xs($b) - $xs($d)) + abs($ys($b) - $ys($d)))}]
-              }
-              if {$cost < $best_cost} {
-                set best $other_position
-                set best_cost $cost
-              }
-            }
-          }
-        }
-      }
-      if {$best eq ""} {
-        continue
-      }
-      if {$best > $position} {
-        set low [expr {$position + 1}]
-        set high $best
-      } else {
-        set low [expr {$best + 1}]
-        set high $position
-      }
-      while {$low < $high} {
-        set swap $order($low)
-        set order($low) $order($high)
-        set order($high) $swap
-        set where($order($low)) $low
-        set where($order($high)) $high
-        incr low
-        incr high -1
-      }
-      incr moved
-    }
-    if {$moved == 0} {
-      break
+  close $file
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
     }
   }
+  return $flops
+}
+
+# Any chain order crosses a gap between two groups of flops twice, so a gap wider than the hop limit
+# can't be ordered within it. Once the flops are legal, each gap in their spanning tree that is wider
+# than gap is closed by a row of the nearest flops, moved into it at most spacing apart; the
+# legalization and timing repair that follow see them there.
+proc close_scan_gaps {gap spacing bin_size} {
+  set flops [scan_flops]
+  set input $::build_dir/reports/scan_flops.txt
+  set moves $::build_dir/reports/scan_gap_moves.txt
+  write_flop_centres $flops $input
+  puts [exec python3 $::flow_dir/lib/scan_order.py $input $moves --close-gaps $gap --spacing $spacing --bin $bin_size]
+  set file [open $moves]
+  foreach line [split [read $file] "\n"] {
+    if {[llength $line] != 3} {
+      continue
+    }
+    lassign $line index x y
+    set inst [lindex $flops $index]
+    set box [$inst getBBox]
+    $inst setLocation [expr {[ord::microns_to_dbu $x] - [$box getDX] / 2}] [expr {[ord::microns_to_dbu $y] - [$box getDY] / 2}]
+  }
+  close $file
+}
+
+proc ordered_flops {insts limit bin_size {from {0 0}}} {
+  set input $::build_dir/reports/scan_flops.txt
+  set output $::build_dir/reports/scan_order.txt
+  write_flop_centres $insts $input
+  puts "scan: [exec python3 $::flow_dir/lib/scan_order.py $input $output --limit $limit --bin $bin_size --start {*}$from]"
+  set file [open $output]
   set ordered {}
-  for {set position 0} {$position < $count} {incr position} {
-    lappend ordered [lindex $insts $order($position)]
+  foreach index [split [string trim [read $file]] "\n"] {
+    lappend ordered [lindex $insts $index]
+  }
+  close $file
+  if {[llength $ordered] != [llength $insts]} {
+    error "scan order has [llength $ordered] flops of [llength $insts]"
   }
   return $ordered
 }
@@ -274,29 +195,21 @@ proc clock_branch {inst root_patterns} {
   error "clock of [$inst getName] not traced to a root"
 }
 
-# Scan flops are ordered branch by branch of the clock tree and cut into chains of equal length,
-# so every chain covers one compact region. Each branch after the first starts next to where the
-# one before it ended, so that the chain that passes between them takes one short hop.
+# Scan flops are ordered over the whole level, from the south-west corner, and cut into chains of
+# equal length. A lockup latch sits wherever a chain passes between clock branches.
 proc scan_flop_order {clock_roots bin_size limit branch_name} {
   upvar $branch_name branch_of
-  set block [ord::get_db_block]
-  set branches [dict create]
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      set branch [clock_branch $inst $clock_roots]
-      dict lappend branches $branch $inst
-      set branch_of([$inst getId]) $branch
-    }
+  set flops [scan_flops]
+  set count [dict create]
+  foreach inst $flops {
+    set branch [clock_branch $inst $clock_roots]
+    set branch_of([$inst getId]) $branch
+    dict incr count $branch
   }
-  set flops {}
-  set from {0 0}
-  foreach branch [dict keys $branches] {
-    set ordered [nearest_neighbour_order [dict get $branches $branch] $bin_size $from]
-    set flops [concat $flops [shorten_long_hops $ordered $limit $bin_size]]
-    set from [[lindex $flops end] getLocation]
-    puts "scan: clock branch $branch, [llength [dict get $branches $branch]] flops"
+  dict for {branch flops_in_branch} $count {
+    puts "scan: clock branch $branch, $flops_in_branch flops"
   }
-  return $flops
+  return [ordered_flops $flops $limit $bin_size]
 }
 
 # A lockup latch on the clock of the flop before it sits wherever a chain passes to another
