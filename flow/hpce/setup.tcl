@@ -56,6 +56,8 @@ set scan_bin 5.0
 # and back across them keeps its hops near 14 um, within the 25 um limit with room for legalization.
 set scan_gap 10.0
 set scan_gap_spacing 7.0
+# The clock tree moves some line registers by up to 13 um, so the chains are stitched again after it.
+set scan_restitch_after_tree 1
 
 # The AXI domain is clocked through the test clock mux, a branch of its own.
 set scan_clock_roots {u_clock_reset.u_clock_mux.u_mux}

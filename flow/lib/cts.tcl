@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/scan.tcl
 
 read_libraries {SS FF}
 read_db $build_dir/3_place.odb
@@ -16,6 +17,16 @@ report_clock_skew >> $build_dir/reports/4_cts_tree.txt
 repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Where the tree's buffers and the setup repair move flops far (by up to 13 um at the top), the chains
+# are stitched again from these positions before hold repair, which then sees the final scan nets.
+if {$scan_restitch_after_tree} {
+  restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
+  detailed_placement
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+  detailed_placement
+}
 
 # hold repair
 # Both corners are loaded, so the fast one binds.
