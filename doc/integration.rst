@@ -33,7 +33,7 @@ them. The north edge has no pins.
      - ``line_data[0]`` to ``line_data[255]`` from the south, then ``line_valid``, ``line_first`` and
        ``line_last``
      - M4 and M6, alternating
-     - y = 3.9 to 391.5
+     - y = 120.6 to 280.0, centred on the spine
    * - south
      - ``clk``
      - M5

@@ -175,7 +175,9 @@ foreach net {VDD VSS} {
 close $sources
 
 # pins
-# Client pins take the west edge and line pins the east edge. AXI, JTAG, reset and scan pins sit
+# Client pins take the west edge and line pins the middle of the east edge, level with the spine.
+# Spread over the whole edge, the line pins drew their registers apart, into a sparse column whose
+# gaps no scan order could cross within the hop limit. AXI, JTAG, reset and scan pins sit
 # on the south edge on M7, the only top layer over a partition. The AXI pins and the resets are
 # centred below the AXI box, at the mouth of the plain channel, because the AXI responses are
 # gated by the reset ports without a register and those paths from pin to pin have 640 ps. The
@@ -183,7 +185,7 @@ close $sources
 set client [concat [bus_bits client_data 256] client_valid client_last client_ready]
 set line [concat [bus_bits line_data 256] line_valid line_first line_last]
 spread_pins $client left [expr {$core_bottom + 20.0}] [expr {$core_top - 2.0}] {M4 M6}
-spread_pins $line right [expr {$core_bottom + 2.0}] [expr {$core_top - 2.0}] {M4 M6}
+spread_pins $line right [expr {$spine_middle - $line_pin_span / 2}] [expr {$spine_middle + $line_pin_span / 2}] {M4 M6}
 place_pin -pin_name clk -layer M5 -location [list [expr {$core_left + 4.0}] 0] -force_to_die_boundary
 
 # Scan channels 16p to 16p+15 belong to partition p, and 64 to 71 to the top. A partition's

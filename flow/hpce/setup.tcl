@@ -36,6 +36,9 @@ set bump_pad 16.0
 # are the extraction rules' values, in kilohm per micron.
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# the line pins' span on the east edge, centred on the spine
+set line_pin_span 160.0
+
 # units held in a box at the middle of the spine
 set axi_modules {u_axi_regs u_clock_reset.u_clock_div u_clock_reset.u_clock_mux u_clock_reset.u_axi_reset_sync u_clock_reset.u_axi_port_reset_sync}
 set axi_region_width 60.0
