@@ -14,17 +14,25 @@ same three pictures of the partition. They are made by `make final-hpce final-hp
 
 ## Status
 
-Both levels give SIGNOFF PASS in whole, recorded sign-off runs on the release build (R19): the partition in
-28 checks and the top in 29, every mode and corner, DRC, IR drop, mutants and the goals among them. The
-design is still not signed off as a whole, because the project's own scan-hop check misses at both levels
-(below); every other own check passes on the same layouts.
-
-Every figure below comes from run R19: a clean clone built from an empty build folder, whose layouts both
-sign-off runs and the own checks judged. Run R20, `make signoff SIGNOFF_FLAGS=--record` in one call from a
-clean checkout of commit a8c8ef0, gave the same figures, both SIGNOFF PASS lines and the hand-off views; it
-exits with 2 because of the scan-hop misses. The sign-off figures of both levels are recorded in
+The last build that passed sign-off is the release build R19, tagged v1.0: both levels give SIGNOFF PASS in
+whole, recorded sign-off runs (the partition in 28 checks and the top in 29, every mode and corner, DRC, IR
+drop, mutants and the goals among them), and every own check passes on the same layouts but scan hops. Run
+R20, `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout of commit a8c8ef0, gave the same
+figures, both SIGNOFF PASS lines and the hand-off views. The sign-off figures of both levels are recorded in
 `runs/signoff.csv`, and the sign-off output in `runs/signoff_hpce_partition.txt` and `runs/signoff_hpce.txt`.
-The records are in `runs/`.
+
+Since v1.0 the scan chains are ordered along the flops' spanning tree, gaps between groups of flops are
+closed by rows of flops, the line pins take 160 um of the east edge, and the top repairs setup to a 10 ps
+margin (run R21, `runs/r21_scan_order.rst`). This checkout therefore builds other layouts than v1.0, and
+they are **not signed off**: a sign-off run of the partition's electrical and slack items on them fails on
+the scan_en slew (152 pins at up to 0.395 ns against 0.32 ns; slack passes, +26.5 ps setup and +10.0 ps
+hold), and the top has had no sign-off run. On these layouts the own checks pass but for one scan hop of
+26.2 um at the top; the partition has none over 25 um (longest 13.3 um). v1.0 had 3 in the partition and
+10 at the top.
+
+The table gives the figures of R19 (tag v1.0); its scan-hop and flat-timing rows also give R21's figures on
+this checkout's layouts, and `runs/r21_scan_order.rst` has all of R21's own checks. The layout pictures in
+`doc/images` are of v1.0.
 
 | target | limit | partition | top | measured by |
 |---|---|---|---|---|
@@ -34,7 +42,7 @@ The records are in `runs/`.
 | die area (outline) | 39,343 and 234,370 um2 | 39,342.8 um2 | 234,369.4 um2 | sign-off goal |
 | DRC | no class beyond a stock block's | pass | pass | sign-off |
 | mutants caught | 26 of 30 | 27 of 30 | 26 of 30 | sign-off |
-| flat timing across the hierarchy, SS setup and FF hold | 0 ps | +30.6 ps, +7.5 ps | +6.3 ps, +11.9 ps (every mode) | own check (`make checks`) |
+| flat timing across the hierarchy, SS setup and FF hold | 0 ps | +30.6 ps, +7.5 ps; R21: +16.9 ps, +10.5 ps | +6.3 ps, +11.9 ps (every mode); R21: +2.7 ps, +12.2 ps | own check (`make checks`) |
 | clock insertion delay | 645 ps (765 ps divided) | 231.2 ps | 560.2 ps clk, 640.6 ps axi_clk | own check |
 | skew within a partition and across | 60 ps and 120 ps | 35.2 ps | 49.0 ps across | own check |
 | SLVT share of cells | 25% | 0.7% | 0.1% | own check |
@@ -42,7 +50,7 @@ The records are in `runs/`.
 | partition utilization (cells and SRAMs over the core) | 62% (+-2) | 62.8% | | own check |
 | plain channel width | 12 um | | 11.99 um | own check |
 | scan chains, each within 2% of its group's mean | 16 a partition, 8 at the top | 16, 0.08% | 8, 0.14% | own check |
-| scan hop, flop to flop | 25 um | 42.5 um (3 hops over) | 246.2 um (10 hops over) | own check |
+| scan hop, flop to flop | 25 um | 42.5 um (3 hops over); R21: 13.3 um (none over) | 246.2 um (10 hops over); R21: 26.2 um (1 over) | own check |
 | scan shift through every chain, final netlists | 0 mismatches | 0 in 16 chains | 0 in 72 chains | own check |
 | no unknown control output after reset, final netlists | 0 | 0 | 0 | own check |
 | frame period on the line | 511 cycles | | 511 | bench, workload |
@@ -53,13 +61,13 @@ The records are in `runs/`.
 
 Open items, each in `signoff/pending` with its cause:
 
-- Scan hops exceed 25 um: 3 in each partition (longest 42.5 um), where the nearest-neighbour order runs into a
-  dead end and jumps back, and 10 at the top (longest 246.2 um), where the top's registers stand in islands
-  along the strips and the spine and a chain must cross from the distributor's group to the sequencer's. A
-  fix needs the chains assigned to regions before ordering and, at the top, compact groups for the units'
-  registers; both change the placement and were not tried in R19.
+- The partition's scan_en tree misses the slew limit at sign-off on this checkout's layouts (152 pins, worst
+  0.395 ns against 0.32 ns, R21). The flow's own timing gives the same figure: the tree was built before the
+  gap rows, the stitch and the setup repair moved its loads, and one leaf buffer drives a flop 145 um away.
+- One scan hop of 26.2 um at the top (R21), where v1.0 had 10 (longest 246.2 um).
+- Neither level of this checkout's layouts has passed a whole sign-off run, so the design is not signed off.
 - The top bench still repeats the address-phase loop of its AXI write and read tasks (the duplicates
-  listing), which was not factored out in this round.
+  listing), which was not factored out.
 
 ## Building
 
