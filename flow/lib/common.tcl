@@ -62,6 +62,18 @@ proc read_test_modes {} {
   }
 }
 
+# scan_en is constant in every mode, so the timing gives its buffer tree no slew, and the tree kept
+# the cells and loads of its first repair however far later steps moved its flops (a BUFx2 drove a
+# flop 145 um away). The repairs therefore see it switching in the mission mode, where it is low.
+proc repair_nets {} {
+  set mission [lindex $::timing_modes 0]
+  set_mode $mission
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin {*}[tool_options repair_design]
+  set_mode $mission
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc report_stage {stage} {
   set report $::build_dir/reports/$stage.txt
   report_worst_slack -max > $report

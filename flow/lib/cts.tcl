@@ -14,7 +14,7 @@ read_test_modes
 estimate_parasitics -placement
 report_clock_latency > $build_dir/reports/4_cts_tree.txt
 report_clock_skew >> $build_dir/reports/4_cts_tree.txt
-repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_nets
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
@@ -24,7 +24,7 @@ if {$scan_restitch_after_tree} {
   restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
   detailed_placement
   estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+  repair_nets
   detailed_placement
 }
 

@@ -12,7 +12,7 @@ global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -
 # repair on global routes
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -33,7 +33,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_nets
 detailed_placement
 
 estimate_parasitics -placement
@@ -47,7 +47,7 @@ detailed_placement
 restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
 detailed_placement
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin {*}[tool_options repair_design]
+repair_nets
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
