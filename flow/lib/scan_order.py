@@ -10,7 +10,8 @@ one after the other are at most three tree edges apart. A nearest-neighbour orde
 ends in dead ends and jumps back across the block. The walk is then shortened by or-opt moves (a
 run of one to three flops moved between two neighbours) and 2-opt moves (a stretch reversed), each
 taken only if it shortens the order and makes no hop longer than the limit. A hop still over the
-limit is then removed where a reversal or a moved run finds a way round it.
+limit is then removed where a reversal or a moved run finds a way round it, and one that is left is
+shortened by the reversal next to it that gives the shortest new hops.
 
 An order crosses a gap between two groups of flops twice, out and back, so a wide gap is closed in
 the placement before the chains are stitched: a row of flops from either side is moved into it.
@@ -340,6 +341,41 @@ def repair_long_hops(points, order, neighbours, limit, keep_last=False):
     return order
 
 
+def shorten_longest_hops(points, order, limit, window=40):
+    """Where a hop is still over the limit, reverses the stretch on either side of it, out to a
+    window of flops, that gives the two new hops the shortest longest one, if that is shorter than
+    the hop. Each move replaces a hop with two shorter ones, so the moves end."""
+    count = len(order)
+
+    def d(a, b):
+        return distance(points, a, b)
+
+    changed = True
+    while changed:
+        changed = False
+        for i in range(count - 1):
+            a, b = order[i], order[i + 1]
+            hop = d(a, b)
+            if hop <= limit:
+                continue
+            best = None
+            # e [c ... a] b  ->  e [a ... c] b
+            for j in range(max(i - window, 1), i):
+                worst = max(d(order[j - 1], a), d(order[j], b))
+                if best is None or worst < best[0]:
+                    best = (worst, j, i)
+            # a [b ... c] f  ->  a [c ... b] f
+            for j in range(i + 2, min(i + window, count - 1)):
+                worst = max(d(a, order[j]), d(b, order[j + 1]))
+                if best is None or worst < best[0]:
+                    best = (worst, i + 1, j)
+            if best is not None and best[0] < hop - GAIN:
+                _, low, high = best
+                order[low:high + 1] = order[low:high + 1][::-1]
+                changed = True
+    return order
+
+
 def order_flops(points, members, start, limit, bin_size):
     grid = Grid(points, members, bin_size)
     neighbours = {index: grid.nearest(index, 10) for index in members}
@@ -352,7 +388,8 @@ def order_flops(points, members, start, limit, bin_size):
         order, reversed_ = two_opt(points, order, neighbours, limit)
         if moved + reversed_ == 0:
             break
-    return repair_long_hops(points, order, neighbours, limit)
+    order = repair_long_hops(points, order, neighbours, limit)
+    return shorten_longest_hops(points, order, limit)
 
 
 def close_gaps(points, gap, spacing, bin_size):
