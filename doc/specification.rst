@@ -448,10 +448,16 @@ they are stitched a third time after the clock tree and its setup repair, which 
 spanning tree: a depth-first walk emits a flop on the way down at even depth and on the way back at odd depth,
 so that two flops one after the other are at most three tree edges apart, and or-opt moves (a run of one to
 three flops moved between two neighbours) and 2-opt moves (a stretch reversed) then shorten the order without
-making any hop longer than 20 um. The order is cut into chains of equal length, and a lockup latch sits
-wherever it changes clock branch. A nearest-neighbour order, used before, ran into dead ends and jumped back
+making any hop longer than 20 um. A hop still over 20 um is replaced, where that shortens it, by the
+reversal of a stretch next to it (up to 40 flops) whose two new hops are shortest. The order is cut into
+chains of equal length, and a lockup latch sits wherever it changes clock branch. A nearest-neighbour order, used before, ran into dead ends and jumped back
 across the block. The line pins take 160 um of the east edge, level with the spine: spread over the whole
 edge, they drew their registers into a sparse column whose gaps no order could cross within the limit.
+
+``scan_en`` is held by case analysis in every mode, so the layout's timing gives its buffer tree no
+transition. Each repair of slew and load therefore lets it switch in the mission mode and holds it low again
+afterwards, and the tree is rebuilt for the flops' places after every move. A tree kept from the first
+repair left a BUFx2 driving a flop 145 um away, at 0.395 ns against the 0.32 ns limit.
 
 Memory BIST
 -----------
