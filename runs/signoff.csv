@@ -2,19 +2,19 @@ name,figure,value
 hpce,bench_bist_cycles,3981
 hpce,bench_frame_cycles,511
 hpce,bench_latency_cycles,1796
-hpce,cell_area_um2,2555.42
+hpce,cell_area_um2,2533.16
 hpce,core_area_um2,232240
 hpce,die_area_um2,234369
 hpce,excepted_endpoints,5350
 hpce,exceptions,61
-hpce,hold_slack_ns,0.011099
+hpce,hold_slack_ns,0.010745
 hpce,max_delays_ns,11.92
 hpce,period_ns,0.64
-hpce,power_mw,496.849
-hpce,setup_slack_ns,0.019043
-hpce,synth_cells,10369
-hpce,timed_endpoints,46694
-hpce,wire_length_um,467749
+hpce,power_mw,496.883
+hpce,setup_slack_ns,0.034668
+hpce,synth_cells,10213
+hpce,timed_endpoints,46709
+hpce,wire_length_um,452925
 hpce_partition,bench_bist_cycles,3981
 hpce_partition,bench_frame_cycles,511
 hpce_partition,bench_latency_cycles,1796

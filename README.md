@@ -14,58 +14,47 @@ same three pictures of the partition. They are made by `make final-hpce final-hp
 
 ## Status
 
-The last build that passed sign-off is the release build R19, tagged v1.0: both levels give SIGNOFF PASS in
-whole, recorded sign-off runs (the partition in 28 checks and the top in 29, every mode and corner, DRC, IR
-drop, mutants and the goals among them), and every own check passes on the same layouts but scan hops. Run
-R20, `make signoff SIGNOFF_FLAGS=--record` in one call from a clean checkout of commit a8c8ef0, gave the same
-figures, both SIGNOFF PASS lines and the hand-off views. The sign-off figures of both levels are recorded in
-`runs/signoff.csv`, and the sign-off output in `runs/signoff_hpce_partition.txt` and `runs/signoff_hpce.txt`.
+The design is signed off on the build of run R22 (`runs/r22_scan_enable.rst`): both levels give SIGNOFF PASS
+in whole, recorded sign-off runs (the partition in 28 checks and the top in 29, every mode and corner,
+DRC, IR drop, mutants and the goals among them), and every own check passes on the same layouts, scan hops
+included. The sign-off figures of both levels are recorded in `runs/signoff.csv`, and the sign-off output in
+`runs/signoff_hpce_partition.txt` and `runs/signoff_hpce.txt`.
 
-Since v1.0 the scan chains are ordered along the flops' spanning tree, gaps between groups of flops are
-closed by rows of flops, the line pins take 160 um of the east edge, and the top repairs setup to a 10 ps
-margin (run R21, `runs/r21_scan_order.rst`). This checkout therefore builds other layouts than v1.0, and
-they are **not signed off**: a sign-off run of the partition's electrical and slack items on them fails on
-the scan_en slew (152 pins at up to 0.395 ns against 0.32 ns; slack passes, +26.5 ps setup and +10.0 ps
-hold), and the top has had no sign-off run. On these layouts the own checks pass but for one scan hop of
-26.2 um at the top; the partition has none over 25 um (longest 13.3 um). v1.0 had 3 in the partition and
-10 at the top.
+Since the release build R19 (tag v1.0) the scan chains are ordered along the flops' spanning tree, gaps
+between groups of flops are closed by rows of flops, the line pins take 160 um of the east edge (R21), the
+repairs let `scan_en` switch so that its buffer tree is rebuilt after the flops move, and the top repairs
+setup to a 10 ps margin at every stage, after routing too (R22). R19 missed the 25 um scan hop limit at both
+levels; R22 meets it (longest 17.5 um in the partition and 22.9 um at the top).
 
-The table gives the figures of R19 (tag v1.0); its scan-hop and flat-timing rows also give R21's figures on
-this checkout's layouts, and `runs/r21_scan_order.rst` has all of R21's own checks. The layout pictures in
-`doc/images` are of v1.0.
+Every figure below comes from R22.
 
 | target | limit | partition | top | measured by |
 |---|---|---|---|---|
-| setup slack, every mode, SS with 5% OCV | 0 ps | +38.7 ps | +19.0 ps | sign-off |
-| hold slack, every mode, SS, TT and FF | 0 ps | +6.8 ps | +11.1 ps | sign-off |
-| static IR drop | 0.5% partition, 1.9% top | 0.342% (2.16 mV) | 1.12% (7.03 mV, VSS) | sign-off (estimate: typical-only SRAM power) |
+| setup slack, every mode, SS with 5% OCV | 0 ps | +40.9 ps | +34.7 ps | sign-off |
+| hold slack, every mode, SS, TT and FF | 0 ps | +12.7 ps | +10.7 ps | sign-off |
+| static IR drop | 0.5% partition, 1.9% top | 0.353% (2.22 mV) | 1.12% (7.04 mV) | sign-off (estimate: typical-only SRAM power) |
 | die area (outline) | 39,343 and 234,370 um2 | 39,342.8 um2 | 234,369.4 um2 | sign-off goal |
 | DRC | no class beyond a stock block's | pass | pass | sign-off |
 | mutants caught | 26 of 30 | 27 of 30 | 26 of 30 | sign-off |
-| flat timing across the hierarchy, SS setup and FF hold | 0 ps | +30.6 ps, +7.5 ps; R21: +16.9 ps, +10.5 ps | +6.3 ps, +11.9 ps (every mode); R21: +2.7 ps, +12.2 ps | own check (`make checks`) |
-| clock insertion delay | 645 ps (765 ps divided) | 231.2 ps | 560.2 ps clk, 640.6 ps axi_clk | own check |
-| skew within a partition and across | 60 ps and 120 ps | 35.2 ps | 49.0 ps across | own check |
-| SLVT share of cells | 25% | 0.7% | 0.1% | own check |
-| hold buffers and delay cells | under 7% of cell area | 1.45% | 5.38% | own check |
-| partition utilization (cells and SRAMs over the core) | 62% (+-2) | 62.8% | | own check |
+| flat timing across the hierarchy, SS setup and FF hold | 0 ps | +27.4 ps, +12.9 ps (every mode) | +13.5 ps, +12.1 ps (every mode) | own check (`make checks`) |
+| clock insertion delay | 645 ps (765 ps divided) | 231.6 ps | 547.9 ps clk, 659.1 ps axi_clk | own check |
+| skew within a partition and across | 60 ps and 120 ps | 27.0 ps | 38.3 ps across | own check |
+| SLVT share of cells | 25% | 0.6% | 0.1% | own check |
+| hold buffers and delay cells | under 7% of cell area | 1.48% | 5.12% | own check |
+| partition utilization (cells and SRAMs over the core) | 62% (+-2) | 62.9% | | own check |
 | plain channel width | 12 um | | 11.99 um | own check |
 | scan chains, each within 2% of its group's mean | 16 a partition, 8 at the top | 16, 0.08% | 8, 0.14% | own check |
-| scan hop, flop to flop | 25 um | 42.5 um (3 hops over); R21: 13.3 um (none over) | 246.2 um (10 hops over); R21: 26.2 um (1 over) | own check |
+| scan hop, flop to flop | 25 um | 17.5 um (none over) | 22.9 um (none over) | own check |
 | scan shift through every chain, final netlists | 0 mismatches | 0 in 16 chains | 0 in 72 chains | own check |
 | no unknown control output after reset, final netlists | 0 | 0 | 0 | own check |
 | frame period on the line | 511 cycles | | 511 | bench, workload |
 | last client beat to last line beat | 2,300 cycles | | 1,796 (workload), 2,266 worst | bench, workload |
 | memory BIST on 36 SRAMs | 20,000 cycles | | 3,981 (RTL and final netlists) | bench and own check |
-| power at SS, workload | | 110.2 mW | 496.8 mW | sign-off |
-| cells | | 73,949 | 17,159 own, 272,680 in all | sign-off |
+| power at SS, workload | | 110.3 mW | 496.9 mW | sign-off |
+| cells | | 73,981 | 16,964 own, 272,524 in all | sign-off |
 
-Open items, each in `signoff/pending` with its cause:
+Open items:
 
-- The partition's scan_en tree misses the slew limit at sign-off on this checkout's layouts (152 pins, worst
-  0.395 ns against 0.32 ns, R21). The flow's own timing gives the same figure: the tree was built before the
-  gap rows, the stitch and the setup repair moved its loads, and one leaf buffer drives a flop 145 um away.
-- One scan hop of 26.2 um at the top (R21), where v1.0 had 10 (longest 246.2 um).
-- Neither level of this checkout's layouts has passed a whole sign-off run, so the design is not signed off.
 - The top bench still repeats the address-phase loop of its AXI write and read tasks (the duplicates
   listing), which was not factored out.
 
@@ -82,7 +71,8 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views of both levels (`doc/handoff.rst`) |
 
 `make ci` took 39.5 minutes from a clean clone of commit 1b2cdf5 on this machine's 15 cores, while a sign-off
-run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, and 28 minutes for commit a8c8ef0 beside a sign-off run).
+run shared them, and exited 0 (23.5 minutes unloaded for commit 593c030, 28 minutes for commit a8c8ef0 beside a sign-off run, 24.2
+minutes unloaded for commit 3dca791 and 29.8 minutes for commit e277cb3 beside a sign-off run).
 `make signoff SIGNOFF_FLAGS=--record` took 131 minutes from a clean clone of commit a8c8ef0 (R20 in
 `runs/`), and exited with 2 on the scan-hop check alone.
 
