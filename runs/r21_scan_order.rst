@@ -81,9 +81,10 @@ On the R21 build, ``signoff run --only electrical,slack`` on the partition (325 
 
 So the guess was wrong: the scan_en slew miss is not from the stitch after the tree. The build of trial A,
 whose partition differs only in when the gaps are closed, passed all 25 electrical items and 72 slack items in
-a whole run that was stopped after its power item, when its layout was replaced. The flow's own timing of
-the R21 partition (its final database and extracted parasitics, the func constraints, SS and FF loaded) gives
-that pin 403.6 ps, as sign-off does, so the miss is in the layout and not in how the two analyses differ.
+a whole run that was stopped after its power item, when its layout was replaced. OpenROAD's timer, on
+the R21 partition's final database with its extracted parasitics and the func constraints, gives that pin
+403.6 ps, as sign-off does, so the miss is in the layout. The layout tool gives the pin no transition, because
+it holds nets under case analysis constant, and so its repairs never saw the miss.
 The pin's driver is a BUFx2 at (96, 71) um with 13 loads, 12 of them within 12 um and this one 145 um away at
 (152, 160) um: the scan_en tree was built before the gap rows, the stitch and the setup repair had moved its
 loads. The top of R21 had no sign-off run.

@@ -15,10 +15,10 @@ R21's partition failed sign-off on electrical alone:
    FAIL  electrical   21 of 25 items passed, 325 s
          fail slew/func/SS: 152 pins over; worst u_frame_control.engine_triangle$_DFFE_PP_/SE 0.3948 ns (at most 0.32)
 
-The flow's own timing of the same database, its extracted parasitics and the func constraints gives that pin
-403.6 ps as well, so the miss is in the layout. The pin's driver is a BUFx2 at (96, 71) um with 13 loads; 12
-lie within 12 um of it and this one 145 um away at (152, 160) um. The layout tool holds nets under case
-analysis constant and gives them no transition, and every mode holds ``scan_en`` by case analysis. So the
+OpenROAD's timer, on the same database with the flow's extracted parasitics and the func constraints, gives
+that pin 403.6 ps as well, so the miss is in the layout. The pin's driver is a BUFx2 at (96, 71) um with 13 loads; 12
+lie within 12 um of it and this one 145 um away at (152, 160) um. The layout tool, which times the flow's
+repairs, holds nets under case analysis constant and gives them no transition, and every mode holds ``scan_en`` by case analysis. So the
 tree that the first repair built at placement was never repaired again, while the gap rows, the second
 stitch and the setup repair moved its loads, and the setup repairs sized its untimed buffers down (the
 BUFx3 of placement was a BUFx2 after the clock tree). A trial on R21's clock-tree database showed it: with
@@ -27,7 +27,8 @@ also after the setup repair that followed.
 
 Fix: every repair of slew and load in the flow lifts the case on ``scan_en`` in the mission mode and sets it
 back afterwards. On the partition built so, ``signoff run --only electrical,slack`` passed 25 of 26
-electrical items; the one left was the pending slew row, which sign-off asked to remove, and it was removed.
+electrical items (slack passed, setup +19.5 ps, hold +13.0 ps); the one left was the pending slew row, which
+sign-off asked to remove, and it was removed.
 
 Last long hop at the top
 ------------------------

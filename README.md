@@ -55,6 +55,10 @@ Every figure below comes from R22.
 
 Open items:
 
+- Mutant survivors remain at both levels (3 of 30 in the partition and 4 of 30 at the top, within the limit,
+  and 5 and 4 in the control draws); none has a new test or a proof that the ports can't see it. The record of
+  R22 lists them.
+- Sign-off's DRC judged its default draw of windows (82 of 408 in the partition, 480 of 2400 at the top).
 - The top bench still repeats the address-phase loop of its AXI write and read tasks (the duplicates
   listing), which was not factored out.
 
