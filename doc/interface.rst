@@ -249,8 +249,8 @@ domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
    * - 0x008
      - CONTROL
      - RW
-     - bit 0 CLEAR_COUNTERS: writing 1 (with ``wstrb[0]``) clears FRAMES_IN, FRAMES_OUT, SHORT_FRAMES and
-       LONG_FRAMES; reads as 0
+     - bit 0 CLEAR_COUNTERS: writing 1 (with ``wstrb[0]``) clears FRAMES_IN, FRAMES_OUT, SHORT_FRAMES,
+       LONG_FRAMES and FIFO_PEAK; reads as 0
    * - 0x00C
      - STATUS
      - RO
@@ -288,9 +288,17 @@ domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
      - SCRATCH
      - RW
      - 32 bits with no function
+   * - 0x030
+     - FIFO_PEAK
+     - RO
+     - bits 9:0 the highest client FIFO occupancy since ``rst_n`` or CLEAR_COUNTERS, in 256-bit words
+       (0 to 512); bits 31:10 read as 0
 
 SRAM n is triangle t, bank k of partition p for n = 8p + 4t + k. SRAM 32 + 2b + h of the client FIFO is bank b,
 half h (h = 0 holds bits 127 to 0).
+
+FIFO_PEAK and IDCODE version 2 are new in release 1.2. In earlier releases offset 0x030 is unmapped and the
+IDCODE reads 0x14850001.
 
 Writes honour ``wstrb``. A read or write of an unmapped offset, and a write to a read-only register, give
 SLVERR and have no effect (a read returns 0). The read and write channels are independent, and the write
@@ -299,6 +307,41 @@ address and data may arrive in either order. Each channel takes one access at a 
 takes effect in the cycle after both its address and data are held, and ``bvalid`` follows. When a read and a
 write of the same register are accepted in the same cycle, the read returns the value from before the write.
 Address bits 1:0 are ignored.
+
+FIFO_PEAK
+---------
+
+The occupancy of the client FIFO in a ``clk`` cycle is the number of 256-bit words that it holds in that
+cycle, padding words included. A word counts from the cycle after the edge that writes it until the edge
+that reads it, and a word that is written and read at one edge leaves the occupancy as it was. At each
+rising edge of ``clk``, FIFO_PEAK takes the larger of its value and the occupancy of the cycle that the edge
+ends, so it holds the highest occupancy of every cycle up to the one before.
+
+A read is served at the rising edge of ``axi_aclk`` at which ``rvalid`` rises, and returns the value that
+FIFO_PEAK holds in the ``clk`` cycle that this edge ends. It covers the occupancy of every cycle that ends at
+least one ``clk`` edge before that edge. An occupancy that first reaches a new high in the last cycle before
+that edge is not yet included, so the read returns the old peak, and the new value appears from the next
+``axi_aclk`` edge on.
+
+CLEAR_COUNTERS clears FIFO_PEAK at the same edges as the counters. Take W as the ``axi_aclk`` edge at which
+``bvalid`` of the clearing write rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rvalid`` rises at
+     - the read returns
+   * - W or the next ``axi_aclk`` edge
+     - the value from before the clear
+   * - the second ``axi_aclk`` edge after W
+     - 0
+   * - the third edge after W or later
+     - the highest occupancy from the ``clk`` cycle that begins at the third ``clk`` edge after W on
+
+While ``rst_n`` is low the FIFO is empty and FIFO_PEAK is 0 from the second ``clk`` edge of the reset on, so
+a read served in the first cycle after the release of ``rst_n`` returns 0. ``axi_aresetn`` and ``trst_n``
+leave FIFO_PEAK as it is, and the first read after either returns the peak since the last ``rst_n`` or
+clear. A BIST run empties the FIFO without clearing FIFO_PEAK.
 
 TAP
 ===
@@ -313,7 +356,7 @@ The instruction register is 4 bits and captures 0b0001.
      - data register
    * - IDCODE
      - 0b0001, the default after reset
-     - 32 bits, 0x14850001
+     - 32 bits, 0x24850001
    * - BIST
      - 0b1000
      - 40 bits
@@ -324,7 +367,7 @@ The instruction register is 4 bits and captures 0b0001.
      - 0b1111 and every unused code
      - 1 bit, captures 0
 
-The IDCODE holds version 1, part number 0x4850 and a manufacturer field of 0 that is set at chip integration.
+The IDCODE holds version 2, part number 0x4850 and a manufacturer field of 0 that is set at chip integration.
 Data registers shift least significant bit first. Instruction and data registers update on the rising edge of
 ``tck`` that leaves Update-IR or Update-DR. ``tdo`` is 0 outside the Shift states.
 
@@ -379,7 +422,7 @@ release and the edge from which ``test_mode`` acts, if that is earlier than the 
      - outcome
    * - ``rst_n``
      - Every ``clk``-domain state returns to idle: client interface, FIFO, distributor, partitions, sequencer,
-       BIST controller and counters. Frames in flight are lost, and ``line_valid`` is 0 from the first edge
+       BIST controller, counters and FIFO_PEAK. Frames in flight are lost, and ``line_valid`` is 0 from the first edge
        of ``clk`` in reset. ``client_ready`` is 0 from the assertion of ``rst_n`` to its release. The first
        client beat after reset starts a new frame. A BIST run in progress is aborted and its result cleared.
        The AXI registers keep their values, and ``axi_aclk`` keeps running with full phases.
