@@ -176,3 +176,13 @@ check-bist-%-hpce: $(CHECKS)/hpce/bist_%.f
 	  if [ -z "$$cycles" ]; then echo "bist, $*: FAIL, no cycle count"; exit 1; fi; \
 	  if [ $$cycles -gt $(BIST_CYCLE_LIMIT) ]; then echo "bist, $*: FAIL, $$cycles cycles, limit $(BIST_CYCLE_LIMIT)"; exit 1; fi; \
 	  echo "bist, $*: pass in $$cycles cycles, limit $(BIST_CYCLE_LIMIT)"
+
+# supply sources of the top's sign-off, regenerated from the floorplan's report
+POWER_SOURCES_REPORT ?= $(BUILD)/hpce/reports/power_sources.toml
+POWER_SOURCES := signoff/hpce.power_sources.toml
+
+.PHONY: check-power-sources
+check-power-sources:
+	@mkdir -p $(CHECKS)/hpce
+	@$(PYTHON) scripts/power_sources.py --report $(POWER_SOURCES_REPORT) --out $(CHECKS)/hpce/power_sources.toml \
+	  --committed $(POWER_SOURCES)
