@@ -572,6 +572,13 @@ most 2 um, so their drop is set by the number of straps: at four M8 straps a bum
 fed each bump at its centre alone, which crowds a bump's 11 mA into one node of a strap and added about 3 mV
 there. A bump's pad covers the straps for 16 um, and the sources are spread over it.
 
+The sources are three points across each strap of a bump's pair, at five places along its pad, 2,880 for
+each net. The top's floorplan writes them into its report ``power_sources.toml``, and the top's sign-off
+configuration includes them from ``signoff/hpce.power_sources.toml``, which ``scripts/power_sources.py``
+generates from that report. ``make check-power-sources`` generates the file again from the current
+floorplan and fails at the first point that differs from the committed copy, which keeps sign-off from
+judging the grid on stale bump positions.
+
 Sign-off's static IR check on the R19 layout, with the sources over each bump's pad, measured 6.56 mV
 (1.04%) on VDD and 7.03 mV (1.12%) on VSS, the worst point over ``u_partition0``, at 496.8 mW, against the
 derived 6.0 mV and the 12.0 mV limit.
