@@ -472,8 +472,7 @@ module hpce_tb;
 
   // AXI master, driven from axi_aclk
   int unsigned axi_cycle = 0;
-  bit write_channel_busy;
-  bit read_channel_busy;
+  bit channel_busy [2];  // index 0 the write channel, 1 the read channel
   int ready_delay_min;
   int ready_delay_max;
   int aw_accepted;
@@ -589,122 +588,114 @@ module hpce_tb;
     end
   endtask
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input int order, output logic [1:0] response, output bit completed,
-                           output int unsigned accept_cycle);
-    bit aw_done;
-    bit w_done;
-    bit aw_now;
-    bit w_now;
-    logic [31:0] unused_data;
+  // address phase: the read address, or the write address and data in the given order (0 together,
+  // 1 address first, 2 data first), each held until it is taken. Claims the channel, which the caller
+  // frees after the response phase.
+  task automatic axi_address_phase(input bit read, input logic [11:0] address, input logic [31:0] data,
+                                   input logic [3:0] strobe, input int order, output bit accepted,
+                                   output int unsigned accept_cycle);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
     int waited;
 
-    completed = 1'b0;
-    response = 2'bxx;
+    accepted = 1'b0;
     accept_cycle = 0;
-    while (write_channel_busy) begin
+    while (channel_busy[read]) begin
       @(posedge axi_aclk);
     end
-    write_channel_busy = 1'b1;
+    channel_busy[read] = 1'b1;
 
     axi_edge();
     if (axi_aresetn !== 1'b1) begin
-      write_channel_busy = 1'b0;
       return;
     end
-    s_axi_awaddr = address;
-    s_axi_wdata = data;
-    s_axi_wstrb = strobe;
-    s_axi_awvalid = (order != 2);
-    s_axi_wvalid = (order != 1);
-    aw_done = 1'b0;
-    w_done = 1'b0;
+    if (read) begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end else begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = (order != 2);
+      s_axi_wvalid = (order != 1);
+    end
+    address_done = 1'b0;
+    data_done = read;
     waited = 0;
-    while (!(aw_done && w_done)) begin
+    forever begin
       @(negedge axi_aclk);
-      aw_now = s_axi_awvalid && s_axi_awready === 1'b1;
-      w_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (read) begin
+        address_now = s_axi_arvalid && s_axi_arready === 1'b1;
+        data_now = 1'b0;
+      end else begin
+        address_now = s_axi_awvalid && s_axi_awready === 1'b1;
+        data_now = s_axi_wvalid && s_axi_wready === 1'b1;
+      end
       axi_edge();
       if (axi_aresetn !== 1'b1) begin
-        write_channel_busy = 1'b0;
         return;
       end
-      if (aw_now) begin
-        s_axi_awvalid = 1'b0;
-        aw_done = 1'b1;
+      if (address_now) begin
+        if (read) begin
+          s_axi_arvalid = 1'b0;
+        end else begin
+          s_axi_awvalid = 1'b0;
+        end
+        address_done = 1'b1;
       end
-      if (w_now) begin
+      if (data_now) begin
         s_axi_wvalid = 1'b0;
-        w_done = 1'b1;
+        data_done = 1'b1;
       end
-      if (aw_done && w_done) begin
+      if (address_done && data_done) begin
+        accepted = 1'b1;
         accept_cycle = axi_cycle;
+        return;
       end
-      if (order == 1 && aw_done && !w_done) begin
+      if (!read && order == 1 && address_done) begin
         s_axi_wvalid = 1'b1;
       end
-      if (order == 2 && w_done && !aw_done) begin
+      if (!read && order == 2 && data_done) begin
         s_axi_awvalid = 1'b1;
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("AXI write to %h not accepted", address));
+        fail($sformatf("AXI %s %h not accepted", read ? "read of" : "write to", address));
         axi_drop_valids();
-        write_channel_busy = 1'b0;
         return;
       end
     end
+  endtask
 
-    axi_response(1'b0, address, completed, response, unused_data);
-    write_channel_busy = 1'b0;
+  // one access: the address phase, then the response phase, then the channel is free again
+  task automatic axi_access(input bit read, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [3:0] strobe, input int order, output logic [31:0] read_data,
+                            output logic [1:0] response, output bit completed, output int unsigned accept_cycle);
+    bit accepted;
+
+    completed = 1'b0;
+    response = 2'bxx;
+    read_data = 'x;
+    axi_address_phase(read, address, write_data, strobe, order, accepted, accept_cycle);
+    if (accepted) begin
+      axi_response(read, address, completed, response, read_data);
+    end
+    channel_busy[read] = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response, output bit completed,
+                           output int unsigned accept_cycle);
+    logic [31:0] unused_data;
+
+    axi_access(1'b0, address, data, strobe, order, unused_data, response, completed, accept_cycle);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                           output bit completed, output int unsigned accept_cycle);
-    bit ar_now;
-    int waited;
-
-    completed = 1'b0;
-    response = 2'bxx;
-    data = 'x;
-    accept_cycle = 0;
-    while (read_channel_busy) begin
-      @(posedge axi_aclk);
-    end
-    read_channel_busy = 1'b1;
-
-    axi_edge();
-    if (axi_aresetn !== 1'b1) begin
-      read_channel_busy = 1'b0;
-      return;
-    end
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
-    waited = 0;
-    forever begin
-      @(negedge axi_aclk);
-      ar_now = s_axi_arready === 1'b1;
-      axi_edge();
-      if (axi_aresetn !== 1'b1) begin
-        read_channel_busy = 1'b0;
-        return;
-      end
-      if (ar_now) begin
-        s_axi_arvalid = 1'b0;
-        accept_cycle = axi_cycle;
-        break;
-      end
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("AXI read of %h not accepted", address));
-        axi_drop_valids();
-        read_channel_busy = 1'b0;
-        return;
-      end
-    end
-
-    axi_response(1'b1, address, completed, response, data);
-    read_channel_busy = 1'b0;
+    axi_access(1'b1, address, '0, '0, 0, data, response, completed, accept_cycle);
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -1892,8 +1883,8 @@ module hpce_tb;
     power_on_active = 1'b1;
     rst_low_at_edge = 1'b0;
     last_beat_cycle = 0;
-    write_channel_busy = 1'b0;
-    read_channel_busy = 1'b0;
+    channel_busy[0] = 1'b0;
+    channel_busy[1] = 1'b0;
     ready_delay_min = 0;
     ready_delay_max = 3;
     aw_accepted = 0;
