@@ -519,6 +519,15 @@ root at the centre and the root buffer are SLVT, since every register shares the
 LVT: built in SLVT they arrived less evenly at the fast corner, and hold repair needed half as many buffers
 again. The SLVT cells are freed from the bar on SLVT for the tree builder alone.
 
+The skew among the top's own ``clk`` registers is at most 60 ps, taken like the other skew limits as the
+spread of the late arrivals, at SS and at FF. The divide-by-two register is left out, because it hangs on
+the root output ahead of the tree so that the divided clock reaches the AXI registers within 765 ps, and it
+is clocked about 275 ps before the other registers. The bound is the partition's limit, since the top's
+registers exchange data at the same period and uncertainty. It also lies above the 53.4 ps that the tree
+builder expects of this tree (31.3 ps as built and up to 22.1 ps more from routing), so it fails a branch
+that is off by more than the builder allows for and passes a rebuilt tree of the same quality. The R22
+layout (the release build of commit b49e99c) gives 33.8 ps at SS and 21.3 ps at FF over 3,495 registers.
+
 Power grid
 ----------
 
