@@ -30,6 +30,7 @@ CLOCK_LIMITS_hpce_partition := clk 645
 CLOCK_LIMITS_hpce := clk 645 axi_clk 765
 SKEW_LIMIT := 60
 CROSS_SKEW_LIMIT := 120
+TOP_SKEW_LIMIT := 60
 
 # cell models for simulation: the kit ships RVT models only, so the LVT and SLVT ones are renamed copies
 STDCELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
@@ -143,6 +144,35 @@ check-timing-%: $(CHECK_SPEF_hpce_partition) $$(CHECK_SPEF_$$*) $$(call own_netl
 check-clocks-%: $(CHECK_SPEF_hpce_partition) $$(CHECK_SPEF_$$*) $$(call own_netlists,$$*)
 	@$(call timing_run,$*,func,ss,$(CLOCK_LIMITS_$*),$(CHECKS)/$*/clocks.log); status=$$?; \
 	  grep -h "insertion\|skew\|^FAIL" $(CHECKS)/$*/clocks.log || tail -5 $(CHECKS)/$*/clocks.log; exit $$status
+
+# clock arrivals at the top's own registers, by unit and place, setup at SS and hold at FF
+SPREAD_CLOCKS := clk axi_clk
+SPREAD_THREADS := 4
+# In the mission mode the divided clock enters the AXI clock mux at B1.
+SPREAD_CLOCK_INPUTS := u_clock_reset.u_clock_mux.u_mux/B1
+# The divide-by-two register hangs on the root output ahead of the tree, so that the AXI registers'
+# insertion delay stays within its limit. It is reported but held to no skew bound.
+SPREAD_OFF_TREE := u_clock_reset.u_clock_div.u_div_reg
+SPREAD_PROBES := u_client_fifo.occupancy u_counters u_axi_regs.r_data
+SPREAD_MARGINS := u_client_fifo.occupancy:u_counters u_counters:u_axi_regs.r_data
+SPREAD_PATHS := u_counters.* u_axi_regs.r_data* u_client_fifo.occupancy* u_client_fifo.*
+SPREAD_SIDES_ss := max
+SPREAD_SIDES_ff := min
+
+arrivals_file = $(CHECKS)/$(1)/arrivals_$(2).txt
+clock_arrivals = LIB_FILES='$(TIMING_LIBS_$(2))' NETLISTS='$(NETLISTS_$(1))' TOP=$(1) SPEF=$(CHECK_SPEF_$(1)) \
+  BLOCK_SPEFS='$(BLOCK_SPEFS_$(1))' TREE_BUILT=$(call tree_built,$(1)) SDC=constraints/$(1)/func.sdc MODE=func \
+  CORNER=$(2) CLOCKS='$(SPREAD_CLOCKS)' CLOCK_INPUTS='$(SPREAD_CLOCK_INPUTS)' PATH_PROBES='$(SPREAD_PATHS)' \
+  SIDES='$(SPREAD_SIDES_$(2))' THREADS=$(SPREAD_THREADS) ARRIVALS=$(call arrivals_file,$(1),$(2)) \
+  $(LAYOUT) scripts/clock_arrivals.tcl > $(CHECKS)/$(1)/arrivals_$(2).log 2>&1
+
+check-clock-spread-hpce: $(CHECK_SPEF_hpce_partition) $(CHECK_SPEF_hpce) $(call own_netlists,hpce)
+	@mkdir -p $(CHECKS)/hpce
+	@$(foreach corner,ss ff,$(call clock_arrivals,hpce,$(corner)) || { tail -5 $(CHECKS)/hpce/arrivals_$(corner).log; exit 1; };)
+	@$(PYTHON) scripts/clock_spread.py --def $(CHECK_DEF_hpce) --lef $(CHECK_LEFS_hpce) \
+	  --setup $(call arrivals_file,hpce,ss) --hold $(call arrivals_file,hpce,ff) --clock clk --limit $(TOP_SKEW_LIMIT) \
+	  --constraints constraints/common/environment.tcl --off-tree $(SPREAD_OFF_TREE) --probes $(SPREAD_PROBES) --margins $(SPREAD_MARGINS) --block-master hpce_partition \
+	  | tee $(CHECKS)/hpce/clock_spread.log; exit $${PIPESTATUS[0]}
 
 CHECK_LEVELS := hpce_partition hpce
 .PHONY: checks
