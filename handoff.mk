@@ -6,11 +6,15 @@ HANDOFF_THREADS ?= 4
 HANDOFF_STAGE = $(HANDOFF).new
 HANDOFF_LOGS = $(HANDOFF).logs
 
-signoff_modes = $(shell $(PYTHON) -c 'import sys, tomllib; \
-  print(" ".join(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
-signoff_sdc = $(shell $(PYTHON) -c 'import sys, tomllib; \
-  print(" ".join(next(mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2])))' \
-  signoff/$(1).toml $(2))
+# the modes of a sign-off configuration, its included files among them
+signoff_mode_table = import sys, tomllib; \
+  load = lambda path: tomllib.load(open(path, "rb")); \
+  config = load(sys.argv[1]); include = config.get("include", []); \
+  modes = config.get("mode", []) + [mode for path in ([include] if isinstance(include, str) else include) \
+    for mode in load(path).get("mode", [])]
+signoff_modes = $(shell $(PYTHON) -c '$(signoff_mode_table); print(" ".join(mode["name"] for mode in modes))' signoff/$(1).toml)
+signoff_sdc = $(shell $(PYTHON) -c '$(signoff_mode_table); \
+  print(" ".join(next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[2])))' signoff/$(1).toml $(2))
 
 # Sign-off's own parasitics, one file a corner, are taken once its run has left a report.
 # Otherwise the flow's extraction stands for every corner.
