@@ -24,22 +24,23 @@ empty :=
 space := $(empty) $(empty)
 quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 
-$(BUILD)/%/equiv/pass: $(BUILD)/%/6_final.v $(BUILD)/%/1_synth.v $$(RTL_$$*) tools/flow.mk flow/lib/equiv_netlist.tcl
+# $(call equivalence,LEVEL,FOLDER,RTL): the final netlist of the level in FOLDER against its RTL
+define equivalence
 	@rm -rf $(@D) && mkdir -p $(@D)/in
-	@echo "equivalence of $*"
-	@$(SYNTHESIS_TOOL) ref --top $* $(foreach lib,$(call SYNTH_LIBS,$*),--lib $(lib)) \
-	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) --remove-port scan_out \
-	  --findings $(@D)/ref_findings.txt -o $(@D)/in/ref.v $(RTL_$*) > $(@D)/ref.log 2>&1 \
+	@echo "equivalence of $(2)"
+	@$(SYNTHESIS_TOOL) ref --top $(1) $(foreach lib,$(call SYNTH_LIBS,$(1)),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) --remove-port scan_out \
+	  --findings $(@D)/ref_findings.txt -o $(@D)/in/ref.v $(3) > $(@D)/ref.log 2>&1 \
 	  || { tail -5 $(@D)/ref.log; exit 1; }
 	@tclsh flow/lib/equiv_netlist.tcl $< $(@D)/in/net.v scan_out 'FILLER* TAPCELL* DECAP*'
-	@cp -r $(BUILD)/$*/1_synth_stages $(@D)/in/stages
+	@cp -r $(2)/1_synth_stages $(@D)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*'"; \
-	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: $(call quoted_list,$(abspath $(call layout_libs,$*,SS)))"; \
-	  echo "clock: $(call quoted_list,$(EQUIVALENCE_CLOCKS_$*))"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $(call quoted_list,$(abspath $(call layout_libs,$(1),SS)))"; \
+	  echo "clock: $(call quoted_list,$(EQUIVALENCE_CLOCKS_$(1)))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -50,6 +51,10 @@ $(BUILD)/%/equiv/pass: $(BUILD)/%/6_final.v $(BUILD)/%/1_synth.v $$(RTL_$$*) too
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; } > $(@D)/job.yaml
 	@cd "$$(realpath $(@D))" && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ]; then tail -20 run.log; echo "equivalence of $* not proved (exit $$status)"; exit 1; fi; }
+	  if [ $$status -ne 0 ]; then tail -20 run.log; echo "equivalence of $(2) not proved (exit $$status)"; exit 1; fi; }
 	@tail -3 $(@D)/run.log
 	@touch $@
+endef
+
+$(BUILD)/%/equiv/pass: $(BUILD)/%/6_final.v $(BUILD)/%/1_synth.v $$(RTL_$$*) tools/flow.mk flow/lib/equiv_netlist.tcl
+	$(call equivalence,$*,$(BUILD)/$*,$(RTL_$*))
