@@ -443,7 +443,10 @@ def check(document, tap, bist, march_cycles, fail_layout, registers):
             source = own[(lsb, msb)]
             numbers = re.findall(r"\(([\d,]+)\)", label)
             identifier = label.replace(" ", "_").lower()
-            if numbers:
+            fixed = re.fullmatch(r"reads? as (0x[0-9a-fA-F]+|\d+)", label)
+            if fixed:
+                compare(f"{name} {field_name(lsb, msb)}", source, f"0x{int(fixed.group(1), 0):x}")
+            elif numbers:
                 compare(f"{name} {field_name(lsb, msb)}", source, f"0x{doc_value(numbers[0]):x}")
             elif re.fullmatch(r"[a-z_][a-z0-9_]*", identifier) and identifier.count("_") <= 2:
                 compare(f"{name} {field_name(lsb, msb)}", source, identifier)
