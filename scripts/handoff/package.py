@@ -19,10 +19,32 @@ class Missing(Exception):
     pass
 
 
-def configuration(level):
-    path = os.path.join("signoff", f"{level}.toml")
+def read_toml(path):
+    """A configuration with its included files, whose tables and arrays of tables add up."""
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
+    included = config.pop("include", [])
+    whole = {}
+    for other in [included] if isinstance(included, str) else included:
+        merge(whole, read_toml(other))
+    return merge(whole, config)
+
+
+def merge(into, other):
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into[key] = value
+    return into
+
+
+def configuration(name):
+    path = os.path.join("signoff", f"{name}.toml")
+    config = read_toml(path)
+    config.setdefault("name", name)
     values = config.get("vars", {})
 
     # paths name entries of [vars] as $name, with the defaults that the configuration gives
@@ -40,18 +62,18 @@ def configuration(level):
     return path, expand(config)
 
 
-def level_inputs(level, build, spefs):
+def level_inputs(level, name, layout, spefs):
     """Files that are handed over as they are, as (name in the hand-off, source)."""
-    path, config = configuration(level)
+    path, config = configuration(name)
     files = config.get("files", {})
     for key in ("def", "gds"):
         if key not in files:
             raise Missing(f"{path} names no {key} file")
     folder = os.path.dirname(files["def"])
-    if os.path.realpath(folder) != os.path.realpath(os.path.join(build, level)):
-        raise Missing(f"{path} judges {folder}, the build folder is {os.path.join(build, level)}")
+    if os.path.realpath(folder) != os.path.realpath(layout):
+        raise Missing(f"{path} judges {folder}, the layout of {level} is taken from {layout}")
     stem = os.path.splitext(files["def"])[0]
-    inputs = [(f"{level}.gds", files["gds"]), (f"{level}.v", stem + ".v")]
+    inputs = [(f"{level}.def", files["def"]), (f"{level}.gds", files["gds"]), (f"{level}.v", stem + ".v")]
     if len(spefs) == 1:
         inputs.append((f"{level}.spef", spefs[0]))
     elif len(spefs) == len(CORNERS):
@@ -61,9 +83,9 @@ def level_inputs(level, build, spefs):
     return inputs
 
 
-def block_inputs(top, block):
+def block_inputs(name, block):
     """The abstract and timing views of a hardened block, as the top's sign-off reads them."""
-    path, config = configuration(top)
+    path, config = configuration(name)
     for macro in config.get("macro", []):
         if macro["name"] == block:
             inputs = [(f"{block}.lef", macro["lef"])]
@@ -72,12 +94,12 @@ def block_inputs(top, block):
     raise Missing(f"{path} has no macro {block}")
 
 
-def signoff_run(level, build):
-    path, config = configuration(level)
-    name = config.get("name", level)
-    report = os.path.join(build, "signoff", name, "report.json")
+def signoff_run(name, build):
+    path, config = configuration(name)
+    folder = os.path.join(build, "signoff", config["name"])
+    report = os.path.join(folder, "report.json")
     if not os.path.exists(report):
-        return {"report": report, "verdict": "none", "judged": "no"}
+        return {"report": report, "run": folder, "verdict": "none", "judged": "no"}
     with open(report) as handle:
         data = json.load(handle)
     if not data.get("verdict"):
@@ -85,12 +107,13 @@ def signoff_run(level, build):
     written = os.path.getmtime(report)
     stamp = datetime.datetime.fromtimestamp(written, datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
     inputs = {os.path.realpath(key): digest for key, digest in data.get("inputs", {}).items()}
-    return {"report": report, "verdict": data["verdict"], "time": stamp, "written": written, "inputs": inputs}
+    return {"report": report, "run": folder, "verdict": data["verdict"], "time": stamp, "written": written,
+            "inputs": inputs}
 
 
-def judged_inputs(level):
+def judged_inputs(name):
     """The layout and constraints that sign-off reads for a level, beside the files handed over."""
-    path, config = configuration(level)
+    path, config = configuration(name)
     files = [config["files"]["def"]]
     for mode in config.get("mode", []):
         files += mode["sdc"]
@@ -134,20 +157,26 @@ def prepare(arguments):
     problems = []
     copies = []
     runs = {}
+    judged = {}
     for level in arguments.levels:
         spefs = arguments.spefs.get(level, [])
+        config = arguments.configs.get(level, level)
+        layout = arguments.layouts.get(level, os.path.join(arguments.build, level))
         try:
             copies += [(os.path.join(level, name), source, level)
-                       for name, source in level_inputs(level, arguments.build, spefs)]
-            runs[level] = signoff_run(level, arguments.build)
+                       for name, source in level_inputs(level, config, layout, spefs)]
+            runs[level] = signoff_run(config, arguments.build)
+            judged[level] = arguments.reads.get(level, []) + judged_inputs(config)
         except (OSError, KeyError, ValueError, Missing) as error:
             problems.append(str(error))
     for block, top in arguments.blocks:
         try:
-            copies += [(os.path.join(block, name), source, top) for name, source in block_inputs(top, block)]
+            copies += [(os.path.join(block, name), source, top)
+                       for name, source in block_inputs(arguments.configs.get(top, top), block)]
         except (OSError, KeyError, Missing) as error:
             problems.append(str(error))
-    for name, source, _ in copies:
+    needed = [source for _, source, _ in copies] + [source for files in judged.values() for source in files]
+    for source in dict.fromkeys(needed):
         if not os.path.isfile(source):
             problems.append(f"missing {source}")
 
@@ -158,11 +187,8 @@ def prepare(arguments):
         if run["verdict"] == "none":
             excused.append(f"no sign-off report {run['report']}")
             continue
-        sources = [source for _, source, judge in copies if judge == level] + arguments.reads.get(level, [])
-        sources += judged_inputs(level)
-        missing = [source for source in sources if not os.path.isfile(source)]
-        if missing:
-            problems.append(f"missing {missing[0]}")
+        sources = [source for _, source, judge in copies if judge == level] + judged.get(level, [])
+        if any(not os.path.isfile(source) for source in sources):
             continue
         difference = not_judged(run, sources)
         run["judged"] = "no" if difference else "yes"
@@ -217,9 +243,9 @@ def finish(arguments):
              f"preliminary {'yes' if arguments.preliminary else 'no'}"]
     for level, run in sources["runs"].items():
         if run["verdict"] == "none":
-            lines.append(f"signoff {level} none")
+            lines.append(f"signoff {level} none run {run['run']}")
         else:
-            lines.append(f"signoff {level} {run['verdict']} {run['time']} judged {run['judged']}")
+            lines.append(f"signoff {level} {run['verdict']} {run['time']} judged {run['judged']} run {run['run']}")
     signoff_folder = os.path.join(arguments.build, "signoff") + os.sep
     for level in sources["runs"]:
         spefs = [source for name, source in copied.items() if name.startswith(level + os.sep) and name.endswith(".spef")]
@@ -254,6 +280,10 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--block", dest="blocks", action="append", default=[], type=lambda text: text.split("="),
                         help="BLOCK=TOP: the views of a hardened block, as the top reads them")
+    parser.add_argument("--signoff", dest="config_list", action="append", default=[],
+                        help="LEVEL=NAME: the level is judged by signoff/NAME.toml, not signoff/LEVEL.toml")
+    parser.add_argument("--layout", dest="layout_list", action="append", default=[],
+                        help="LEVEL=FOLDER: the build folder of the level's final layout")
     parser.add_argument("--spef", dest="spef_list", action="append", default=[], help="LEVEL=FILE, in corner order")
     parser.add_argument("--read", dest="read_list", action="append", default=[],
                         help="LEVEL=FILE: a file that another step reads, held to that level's sign-off run")
@@ -271,6 +301,8 @@ def main():
     for entry in arguments.read_list:
         level, path = entry.split("=", 1)
         arguments.reads.setdefault(level, []).append(path)
+    arguments.configs = dict(entry.split("=", 1) for entry in arguments.config_list)
+    arguments.layouts = dict(entry.split("=", 1) for entry in arguments.layout_list)
     try:
         return prepare(arguments) if arguments.step == "prepare" else finish(arguments)
     except (OSError, KeyError, ValueError, subprocess.CalledProcessError) as error:
