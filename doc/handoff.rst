@@ -7,6 +7,12 @@ four placed copies of the hardened partition, and the partition ``hpce_partition
 build results and are not committed. ``make handoff`` writes them from the layouts that sign-off judged,
 that is the files named in each level's sign-off configuration, together with the report of that run.
 
+In release 1.2 the top is an ECO of the released routed top, which adds FIFO_PEAK at 0x030 and sets the IDCODE
+version to 2 (Zafran-HPCE interface, section Registers). Its views come from the ECO's build
+(``build/eco/hpce``) and are judged by ``signoff/hpce_eco.toml``, whose run is ``build/signoff/hpce_eco``. The
+partition is unchanged, so its views are those of the release build (``build/hpce_partition``), judged by
+its own run ``build/signoff/hpce_partition``.
+
 Views
 =====
 
@@ -19,6 +25,9 @@ extraction is taken, and as a single file otherwise (see Parasitics).
    * - file
      - level
      - content
+   * - ``LEVEL/LEVEL.def``
+     - both
+     - final layout as placed and routed
    * - ``LEVEL/LEVEL.gds``
      - both
      - final layout, merged with the cells' and SRAMs' layouts (the top's with the partition's too)
@@ -63,6 +72,15 @@ Making the views
    * - ``HANDOFF``
      - ``build/handoff``
      - output folder, replaced as a whole on success
+   * - ``HANDOFF_TOP_SIGNOFF``
+     - ``hpce_eco``
+     - sign-off configuration that judges the top, in ``signoff/``
+   * - ``HANDOFF_TOP_BUILD``
+     - ``build/eco/hpce``
+     - folder of the top's final layout, by default the folder of the DEF that the configuration names
+   * - ``HANDOFF_INTERFACE``
+     - ``doc/interface.rst``
+     - interface document that the register map is compared with
    * - ``HANDOFF_PRELIMINARY``
      - empty
      - 1 lets the views go out without a sign-off run that judged them
@@ -74,7 +92,10 @@ Making the views
      - threads of each layout session
 
 The target does not start any stage of the flow. It reads the final databases, netlists, DEF, GDS and views as
-they stand, and it fails when any of them is missing. Each level's files, its database and constraints, and
+they stand, and it fails when any of them is missing, in a preliminary hand-off too. The top's files are
+those of the configuration that ``HANDOFF_TOP_SIGNOFF`` names: its layout folder, its design file (which
+lists the register RTL) and its run in ``build/signoff``. The target fails when ``HANDOFF_TOP_BUILD`` differs
+from the folder of that configuration's DEF. Each level's files, its database and constraints, and
 the register RTL at the top are held to that level's sign-off report. A file that the report lists must have
 the digest recorded there, and any other file must be older than the report. The target fails when a level has
 no report or a file does not match it, unless ``HANDOFF_PRELIMINARY`` is 1. The views are assembled in
@@ -82,12 +103,17 @@ no report or a file does not match it, unless ``HANDOFF_PRELIMINARY`` is 1. The 
 hand-off in place. The logs of the layout sessions are kept in ``HANDOFF.logs``. A run on both levels takes
 about two minutes.
 
+Until the ECO's whole sign-off run has left ``build/signoff/hpce_eco/report.json``, the top's views can go
+out only with ``HANDOFF_PRELIMINARY=1``. The manifest then gives ``signoff hpce none``, and the top's
+parasitics are the flow's single extraction.
+
 Parasitics
 ----------
 
 Once a level's sign-off run has finished (its report exists), the run's extraction is handed over, one SPEF a
-corner, and all three corners must be there. Before that, the flow's single extraction of the final layout
-stands for all corners, and the manifest records which one was taken.
+corner, and all three corners must be there. For the top this is the run of ``HANDOFF_TOP_SIGNOFF``. Before
+that, the flow's single extraction of the final layout stands for all corners, and the manifest records which
+one was taken.
 
 Constraints
 -----------
@@ -100,6 +126,17 @@ register clock pin that lies nearest the mean arrival across the corners as its 
 written file must then read back, in a session without parasitics, into the same file, or the target
 fails. Times are in ps and capacitances in fF, as in the kit's Liberty. The written file holds no comments.
 The reasons for the exceptions are given beside them in the constraints of the repository.
+
+Release views
+-------------
+
+The views of the release top are written from ``build/hpce`` and its run ``build/signoff/hpce`` with::
+
+   make handoff HANDOFF_TOP_SIGNOFF=hpce HANDOFF_INTERFACE=FILE
+
+The interface document describes release 1.2, so the release's register map must be compared with the
+interface of a commit before release 1.2, given as ``FILE``. With the current document the target fails on
+the IDCODE and on FIFO_PEAK.
 
 Scan chain description
 ======================
@@ -147,12 +184,14 @@ modulo 2.
 Register map
 ============
 
-The map is generated from the RTL of the TAP, the BIST controller, the AXI register file and the top, and it
-is compared with the Zafran-HPCE interface, sections TAP, BIST run and Registers. The facts that both give
-must agree: instruction codes and data register lengths, the IDCODE and its fields, the instruction
-register's length and capture value, the BIST register's fields, the BIST controller's cycle counts, the
-numbering of the fail bits, and the offset, name, access, value and named fields of each register. A
-difference fails the target and is printed as a ``MISMATCH`` line, with the RTL's value first.
+The map is generated from the RTL of the TAP, the BIST controller, the AXI register file and the top, taken
+from the design file of the top's sign-off configuration. For release 1.2 this is the patched copy in
+``build/eco/source/rtl/top``. The map is compared with the Zafran-HPCE interface, sections TAP, BIST run and
+Registers. The facts that both give must agree: instruction codes and data register lengths, the IDCODE and
+its fields, the instruction register's length and capture value, the BIST register's fields, the BIST
+controller's cycle counts, the numbering of the fail bits, and the offset, name, access, value and named
+fields of each register. A difference fails the target and is printed as a ``MISMATCH`` line, with the RTL's
+value first.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +216,9 @@ difference fails the target and is printed as a ``MISMATCH`` line, with the RTL'
 
 The access of a data register field is ``capture`` (loaded in Capture-DR) or ``update`` (taken from the shift
 register in Update-DR). The access of a register field is ``read`` or ``write``. A read field whose source is
-a constant reads that value. Signal names are those of the module that holds the register, so the BIST
-register's fields carry the TAP's synchronized copies of busy and done.
+a constant reads that value, and a field that the interface gives as reading a fixed value (FIFO_PEAK bits
+31:10 read as 0) must be that constant in the RTL. Signal names are those of the module that holds the
+register, so the BIST register's fields carry the TAP's synchronized copies of busy and done.
 
 Manifest
 ========
@@ -200,8 +240,9 @@ Manifest
    * - ``preliminary``
      - ``yes`` when ``HANDOFF_PRELIMINARY`` was set
    * - ``signoff``
-     - level, verdict, the report's modification time (UTC), and ``judged yes`` when the level's files match
-       the report; ``none`` when the level has no report
+     - level, verdict, the report's modification time (UTC), ``judged yes`` when the level's files match
+       the report, and ``run`` with the run's folder; ``none`` and the run's folder when the level has no
+       report
    * - ``parasitics``
      - level, ``signoff`` or ``flow``, and the number of SPEF files
    * - ``file``
