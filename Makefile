@@ -255,3 +255,4 @@ signoff: gds views
 
 include checks.mk
 include handoff.mk
+include eco.mk
