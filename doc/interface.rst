@@ -312,8 +312,9 @@ FIFO_PEAK
 ---------
 
 The occupancy of the client FIFO in a ``clk`` cycle is the number of 256-bit words that it holds in that
-cycle, padding words included. A word counts from the cycle after the edge that writes it until the edge
-that reads it, and a word that is written and read at one edge leaves the occupancy as it was. At each
+cycle, padding words included. A client beat taken at a rising edge of ``clk`` is written at the next edge.
+A word counts from the cycle after the edge that writes it until the edge that reads it, and a word that is
+written and read at one edge leaves the occupancy as it was. At each
 rising edge of ``clk``, FIFO_PEAK takes the larger of its value and the occupancy of the cycle that the edge
 ends, so it holds the highest occupancy of every cycle up to the one before.
 
