@@ -216,7 +216,10 @@ check-flow: $(foreach level,$(LEVELS),check-flow-$(level))
 
 equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv/pass)
 
-ci-flow: check-floorplan check-flow equiv
+ci-flow: check-floorplan check-flow equiv check-power-sources
+
+# the bump points are those of the floorplan that the build holds
+check-power-sources: $(BUILD)/hpce/2_floorplan.odb
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -241,15 +244,18 @@ ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 
 ci: ci-source ci-flow ci-early
 
-# Every level from a clean checkout to GDS, then sign-off of the partition and the top, and the project's
-# own checks on the final layouts, then the hand-off views. A failure does not stop the later steps; the
-# target fails at the end.
+# Every level from a clean checkout to GDS and the top's ECO, then sign-off of the partition, the released
+# top and the ECO, the project's own checks on the final layouts and on the ECO's, and the hand-off views.
+# A failure does not stop the later steps; the target fails at the end.
 .PHONY: signoff
-signoff: gds views
+signoff: gds views eco
 	@status=0; \
 	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/hpce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-bist-netlist-hpce CHECK_STAGE=6_final || status=1; \
+	$(SIGNOFF) run signoff/hpce_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-bist-netlist-hpce check-power-sources \
+	  CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k eco-checks eco-equiv || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
