@@ -245,84 +245,209 @@ Figures
 Mutants
 =======
 
-Sign-off draws mutants over the RTL of each level and runs the bench against each one. The tables below list
-the survivors of the default draws with this bench. They are misses: no test at the ports was found that
-shows them, and none of them has been proved equivalent. The reason given for each is the argument from the
-specification that no legal input can show it. Most are guards that the pacing rule or the round robin makes
-redundant. The others change a value that is used an even number of times or never stored, or they act only
-with a failing SRAM, which the SRAM model cannot give.
+Sign-off draws mutants over the RTL of each level and runs the bench against each one: 30 over all logic
+and 20 more in control logic, at each level (``signoff run signoff/NAME.toml --only mutants``). The
+partition's draw is judged with this bench too, on ``dut.u_partition0``, with every partition carrying the
+mutant. The survivors below are those of the default draws. None of them is caught, and none can be: each was
+checked in three ways, with the tools in ``tests/mutants``.
 
-The ``bist_late_last`` run, the ``test_mode_start`` steps and the fixed-latency check were added for these
-survivors. The fixed-latency check catches the write-back ``ready`` inversion, which delays every pass in its
-partition by one cycle. ``test_mode_start`` catches the ``test_mode`` synchronizer with its second stage
-clocked on the falling edge of ``clk``, which starts ``axi_aclk`` one ``clk`` edge early in test mode.
-``bist_late_last`` drives the padding state with the BIST wait expired, the only case in which the client
-interface's padding arm sees a change of its other inputs, and it still passes with the mutant of that arm,
-because no beat is accepted while a frame is padded.
+* Co-simulation (``tests/mutants/run_cosim.sh top|partition MUTANTS_DIR OUT``) runs the twelve runs with the
+  mutant in the device and the unmutated RTL beside it on the same inputs, and compares every output of the
+  top in every cycle from the end of the first reset, valid or not, and at the partition level every port of
+  each partition too. It takes the mutated netlist that a sign-off mutant run leaves in its ``mutants``
+  folder, and about six minutes a level. For every survivor of both levels every output of the top is equal
+  in every cycle of every run, so none of them is a weakness of the bench's checks: nothing that the bench
+  could compare differs. Only partition mutant 111 changes a partition port (``out_ready``, one cycle a
+  frame).
+* Proof (``tests/mutants/formal/run.sh``, about two minutes): a miter of the module that holds the mutant
+  against a mutated copy made by ``tests/mutants/formal/mutate.py`` (the copy is written under ``build/``,
+  ``rtl/`` is not touched), proved by k-induction with SymbiYosys and yices. Both copies start in the same
+  state, a start of zeros or any state after ``rst_n``, and every input is free in every cycle, so the proof
+  covers more than the legal inputs. The asserts state that every output of the module is equal in every
+  cycle; the other asserts are the invariant that makes the induction close. Each miter was also run against
+  a visible variant of its mutant and fails there.
+* Probe (``tests/mutants/run_probe.sh``, about three minutes): where the argument rests on the whole block,
+  as the pacing rule, ``tests/mutants/hpce_probe_tb.sv`` runs this bench unchanged around the device and
+  asserts inside it the exact condition on which the argument rests, in every cycle of all twelve runs. Each
+  condition also counts how often it was met, so that none holds only because its case never came. This
+  bench reaches inside the device, which sign-off's bench may not, so it is a bench of its own and is not
+  part of sign-off's count.
+
+Sign-off's count is the same before and after this work, because no survivor can be caught at the ports and
+sign-off does not read these proofs: the top catches 26 of 30 (all logic) and 16 of 20 (control, 1 set aside),
+the partition 27 of 30 (1 other proved equivalent by sign-off) and 15 of 20 (control, 3 set aside). One mutant
+run takes 15 minutes at the top and 7 minutes in the partition with ``-j 4``.
+
+Top, corner parity (mutant 15)
+------------------------------
+
+Mutant 15 of the top (``rtl/partition/hpce_corner.sv:60`` in ``u_partition2``) inverts bit 3 of
+``corner[k] ^ (column_a & ...)`` for ``k = 3``, so every cycle in which the corner unit takes a sample
+inverts ``corner[3][3]``. It puts no wrong bit on the line:
+
+* ``corner[3][3]`` is ``A[496][496]``, on the diagonal. The write-back stores corner row ``j`` in word
+  ``18 - j`` with chunk bits ``0`` to ``17 - j`` only, so bit 3 of row 3 is never stored.
+* The bit enters the line only through row 3's overall parity ``A[496][511]`` (``row`` bit 18 is
+  ``column_sum[0] ^ (^corner[0])``), which is line beat 29, bit 241 of every frame. The corner unit takes
+  exactly 256 samples a write-back (steps 2 to 257, before the first advance at step 477, and ``start``
+  clears the rows), so the bit is inverted an even number of times and is right again long before the row is
+  read.
+
+``tests/mutants/formal/miter15.sv`` proves it for ``hpce_writeback`` with its corner unit (36 s). The bench is
+not blind to that bit: with a copy of the corner unit that inverts ``corner[3][3]`` once a write-back in
+``u_partition2`` alone, 8 of the 12 runs fail at frame 2, 6, 10 and so on, beat 29, bit 241, one bit
+differing. The four that pass (``core_reset``, ``tap_reset``, ``jtag``, ``bist_stall``) put no frame of
+partition 2 on the line. Every line beat is compared in full, and ``line_data`` is compared with 0 between
+frames.
 
 .. list-table:: Top, all logic
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 40 52
 
    * - mutant
-     - why no legal input shows it
-   * - client interface: the FIFO space test while a short frame is padded, stuck at 1
-     - The FIFO holds only a few entries, because the distributor reads every beat as it arrives (see the
-       next row) and the client writes at most one beat a cycle. Space falls only at 504 entries, and in the
-       cycle after a reset or a FIFO clear, when no frame is being padded.
-   * - distributor: the in_free test for partitions 0 and 1 reads that of partitions 2 and 3
-     - Under the pacing rule frame n - 1 leaves the line within 2,300 cycles of its last client beat, so
-       frame n - 8, which holds the triangle that frame n will fill, has left 7 x 511 - 2,300 = 1,277 cycles
-       before that beat at the latest. Every partition's in_free is then 1 whenever it is tested, and all
-       four leave a reset or a BIST run in the same cycle.
-   * - client interface: the padding arm never taken in the logic of the long-frame flag
-     - The flag then follows the discard arm, which changes it only with a valid beat. No beat is accepted in
-       the cycle after a short last beat or while padding, because ``client_ready`` falls with the short last
-       beat, so the padding state never sees a valid beat.
-   * - corner unit: one bit of a corner accumulator's XOR inverted
-     - The accumulator takes exactly 256 samples a frame, so the inversions cancel.
+     - change
+     - why no input shows it, and how that is checked
+   * - 3
+     - ``hpce_client_if.sv:123``: ``fifo_space`` stuck at 1 in the padding arm, in the logic of
+       ``write_valid`` alone
+     - The FIFO holds only a few entries, because the distributor reads every beat as it arrives (next
+       row) and the client writes at most one a cycle. Space falls only at 504 entries, and after a reset
+       or a FIFO clear, when no frame is padded. Probe: ``fifo_space`` is 1 in every cycle of padding
+       (62,568 cycles).
+   * - 12
+     - ``hpce_distributor.sv:57``: ``partition[1]`` stuck at 1 in ``free_view[partition]``, so the free
+       flags of partitions 0 and 1 are read from 2 and 3
+     - While it waits for frame n (n mod 4 = 0 or 1), partition p + 2 holds frame n - 6 in the triangle
+       it fills next. Five frames of 474 beats lie between, at least 2,370 cycles, and frame n - 6 leaves
+       within 2,300 cycles of its last beat, so both flags are 1. Probe: whenever the distributor looks
+       at a free flag, those of p and p + 2 agree (50,816 cycles).
+   * - 15
+     - ``hpce_corner.sv:60``: bit 3 of ``corner[3]``'s first XOR inverted (``u_partition2``)
+     - Proved equivalent (``miter15``), see above.
+   * - 29
+     - ``hpce_client_if.sv:123``: the padding arm not taken in the logic of ``long_counted_next``, which
+       takes the discard arm's value
+     - The discard arm changes the flag only with a valid beat, and no beat is taken while a frame is
+       padded: ``client_ready`` falls with a short last beat. Proved equivalent for ``hpce_client_if``
+       (``miter29``, 1 s), with the invariant that ``in_valid`` and ``ready_q`` are 0 while padding.
+
+.. list-table:: Top, control logic
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - why no input shows it, and how that is checked
+   * - 94
+     - ``hpce_bist_controller.sv:102``: ``state == CLEAR`` stuck at 0 in ``command_mode``, so
+       ``bist_mode`` rises one cycle late
+     - The clear cycle gives no memory command (``bist_ce`` is 0), the wrappers clear their fail bits on
+       ``bist_clear`` alone, and the block is empty then, so the traffic side gives none either. The
+       partitions' control is out of reset one cycle less and is held in reset for 2,600 cycles after.
+       Probe: from the clear cycle for 8 cycles, no traffic chip enable at any of the 36 SRAMs, no FIFO
+       write, no partition ``in_valid`` or ``out_start`` (7 BIST runs).
+   * - 99
+     - ``hpce_sram.sv:27``: the chip enable of ``u_partition1`` bank 0 triangle 0 stuck at 1
+     - The SRAM also reads while idle, and no unit uses read data that it did not ask for. It writes once
+       more only in the BIST clear cycle, 0 to word 0, which March C- writes before reading. Probe: every
+       extra write is overwritten before the word is read (6 extra writes). The extra reads rest on the
+       argument and on co-simulation; sign-off sets such reads aside by its rule when nothing else changes.
+   * - 100
+     - ``hpce_writeback.sv:38``: ``clearing`` stuck at 1 in the logic of ``ready``, so ``ready`` is also set
+       at step 127 outside the clearing run
+     - ``ready`` is already 1 after the first clearing run, and no write-back starts before it, because the
+       pass waits for ``ready``. Proved equivalent for ``hpce_frame_control`` and ``hpce_writeback`` joined
+       as in the partition (``miter100``, 64 s).
+   * - 108
+     - ``hpce_frame_control.sv:89``: ``state[engine_pointer] == PASS`` stuck at 1 in ``engine_count``, which
+       then counts outside the pass too
+     - The counter is cleared at every pass start. Proved for ``hpce_frame_control`` (``miter108``, 1 s):
+       every output is equal but for ``issue_count`` and ``data_count`` while their valid is 0. The lanes,
+       their only reader, take a count outside a valid cycle only into registers that are read behind the
+       valid that came with them (``valid_in``, ``valid_a``, ``transpose_a``); ``miter108_lane.sv`` states
+       this for the four lanes but does not finish within 30 minutes, so that half rests on the argument
+       and on co-simulation.
+
+The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is set aside by sign-off's rule
+(scan mode only).
 
 .. list-table:: Partition, all logic
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 40 52
 
    * - mutant
-     - why no legal input shows it
-   * - corner unit: bit 18 of the second row head inverted while lanes 2 and 3 are sampled
-     - The bit feeds only corner row 18, which is row 511 and has no stored bits.
-   * - ``bist_ce`` pin register resets to 1
-     - ``bist_ce`` acts only together with ``bist_mode``, whose register resets to 0 in the same cycle.
-   * - write-back: end of ``busy`` compared with the wrong step
-     - ``busy`` stays high for 256 cycles after the write-back with no memory command. Only the next pass in
-       the same partition could see it, and that starts at least 4 x 474 = 1,896 cycles after the previous
-       fill ended, while pass and write-back take 1,032.
+     - change
+     - why no input shows it, and how that is checked
+   * - 1
+     - ``hpce_corner.sv:38``: ``heads[75]`` inverted in the ``parity_b`` mux, so bit 18 of lane 3's head is
+       inverted while lanes 2 and 3 are sampled
+     - Bit 18 of ``parity_b`` feeds only corner row 18 and ``column_sum[18]``. The advances bring them to the
+       head only for item 255, whose segment is masked in full (``keep0_q`` all ones), and row 18 is row 511,
+       which has no stored bits. Proved equivalent for ``hpce_writeback`` (``miter1``, 12 s), with the
+       invariant that the rows and column sums differ only where the advances have not yet reached.
+   * - 6
+     - ``hpce_partition.sv:51``: ``bist_ce_q`` resets to 1
+     - ``bist_ce_q`` feeds only the SRAM wrappers, where it acts only with ``bist_mode_q``, which resets to
+       0 in the same branch. Proved equivalent for the partition's input registers, taken verbatim, and one
+       SRAM wrapper with its macro cut out, its pins compared (``miter6``, 1 s).
+   * - 24
+     - ``hpce_writeback.sv:50``: ``step == 513`` compared with 769, so ``busy`` stays high 256 cycles after
+       the write-back
+     - ``done``, ``ready`` and the memory commands are unchanged; the extra cycles change only ``zero_fill``
+       and the write data while no write is made. ``zero_fill`` acts only on a lane that works, and the next
+       pass in the partition starts at least 4 x 474 cycles after the previous fill, while pass and
+       write-back take 1,032. A new ``start`` restarts the write-back as before. Probe: no lane of the
+       partition works in the 256 cycles after a write-back (81,664 cycles).
 
-.. list-table:: Control logic, both levels
+.. list-table:: Partition, control logic
    :header-rows: 1
-   :widths: 35 65
+   :widths: 8 40 52
 
    * - mutant
-     - why no legal input shows it
-   * - write-back: ``ready`` set again outside its clearing run
-     - It changes nothing, because ``ready`` is already 1 after the first clearing run.
-   * - frame control: the pass counter also counts outside the pass
-     - The counter is cleared at every pass start and read only during the pass.
-   * - BIST controller: ``bist_mode`` not set during the clear cycle
-     - The wrappers clear their fail bits on ``bist_clear`` alone, and no traffic reaches the SRAMs then.
-   * - SRAM wrapper: chip enable always 1
-     - The SRAM also reads while idle, and in the first BIST run after a reset it writes 0 to word 0 during
-       the clear cycle, which the first March element writes again.
-   * - SRAM wrapper: the check pipeline held clear, or ``bist_we`` inverted at the partition pins
-     - No read is compared during March C-. This shows only as a missed failure, which needs a failing SRAM.
-   * - fold writer: word valid stuck at 1
-     - Every extra write goes to the word that the fill writes next, so each word ends with its right value.
-   * - bank arbiter: triangle 0 of bank 0 always owned by the write-back
-     - Triangle 0 takes the write-back commands of triangle 1. It holds no frame then, because frame n has
+     - change
+     - why no input shows it, and how that is checked
+   * - 91
+     - ``hpce_sram.sv:52``: the comparator's ``check_pipe`` held clear
+     - A miss: it only loses a failure, and needs a failing SRAM, which the SRAM model cannot give. Probe:
+       no checked read differs from its pattern in any run, so with fault-free memories nothing changes.
+   * - 93
+     - ``hpce_fold_writer.sv:125``: ``emit_q`` stuck at 1, so the fill writes a word every cycle
+     - Every extra write goes to the word that the fill writes next, and the triangle leaves FILLING before
+       an extra write of the next frame's word 0 reaches it. Probe: every extra write is rewritten by the same
+       fill (85,438 extra writes; a fill cut by ``rst_n`` leaves the triangle free, and the next fill writes
+       every word).
+   * - 95
+     - ``hpce_frame_control.sv:114``: ``own_writeback[0]`` stuck at 1 at bank 0's arbiter
+     - Triangle 0 of bank 0 takes the write-back commands of triangle 1. It holds no frame then: frame n has
        left the line before the write-back of frame n + 4 starts (at least 4 x 474 + 518 = 2,414 cycles after
-       the last beat of frame n), and frame n + 8 fills all of it later.
-   * - frame control: ``out_ready`` ignores the ``out_start`` just taken
-     - ``out_ready`` falls one cycle later. The output sequencer sends a partition no second ``out_start``
-       within 520 cycles.
+       its last beat), and frame n + 8 fills all of it later. Probe: triangle 0 is free in every cycle of
+       triangle 1's write-back (73,950 cycles).
+   * - 99
+     - ``hpce_partition.sv:70``: ``bist_we_q`` inverted
+     - A miss: March C- then reads where it writes and writes where it reads, so no read is compared and only
+       a failure is lost, which needs a failing SRAM; the memories' content after the run is free, and every
+       fill writes every word. Probe as for 91.
+   * - 111
+     - ``hpce_frame_control.sv:159``: ``!drain_request`` stuck at 1, so ``out_ready`` falls one cycle later
+     - The partition's ``out_ready`` differs in one cycle a frame (co-simulation), but the output sequencer
+       looks at partition p again only after three more starts, at least 3 x 511 cycles later. Probe: the
+       probe keeps the mutant's ``out_ready`` register and the sequencer's two stages after it, and the
+       sequencer is never ready to start partition p while the late flag is in view (319 times).
+
+In the partition's control draw sign-off sets aside 90 (``scan_en`` stuck at 0 in ``sram_hold``), 105
+(``pass_valid`` stuck at 1 at bank 0's arbiter) and 106 (``writeback_valid_q`` stuck at 1 at bank 3's
+arbiter), which co-simulation also shows equal at every port.
+
+Mutants 91 and 99 of the partition stay misses: the bench would need fault injection into an SRAM, which it
+cannot have, since the macro's model is sign-off's and the bench may not reach inside the device. The others
+are equivalent at the ports: proved where the argument is local to one module (top 15, 29, 100 and the frame
+control half of 108; partition 1 and 6), and resting on the pacing and timing of the whole block where it is
+not (top 3, 12, 94, 99; partition 24, 93, 95, 111), with that condition asserted in every cycle of every run.
+
+The ``bist_late_last`` run, the ``test_mode_start`` steps and the fixed-latency check were added for earlier
+survivors. The fixed-latency check catches the write-back ``ready`` inversion, which delays every pass in its
+partition by one cycle. ``test_mode_start`` catches the ``test_mode`` synchronizer with its second stage
+clocked on the falling edge of ``clk``, which starts ``axi_aclk`` one ``clk`` edge early in test mode.
 
 Not covered
 ===========
