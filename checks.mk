@@ -11,6 +11,8 @@ flow_or_estimate = $(or $(wildcard $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).$(2)),$(CHE
 CHECK_DEF_hpce_partition ?= $(BUILD)/hpce_partition/$(CHECK_STAGE_hpce_partition).def
 CHECK_DEF_hpce ?= $(BUILD)/hpce/$(CHECK_STAGE_hpce).def
 CHECK_NETLIST_hpce_partition ?= $(call flow_or_estimate,hpce_partition,v)
+CHECK_RTL_hpce_partition ?= $(RTL_hpce_partition)
+CHECK_RTL_hpce ?= $(RTL_hpce)
 CHECK_NETLIST_hpce ?= $(call flow_or_estimate,hpce,v)
 CHECK_SPEF_hpce_partition ?= $(call flow_or_estimate,hpce_partition,spef)
 CHECK_SPEF_hpce ?= $(call flow_or_estimate,hpce,spef)
@@ -55,7 +57,7 @@ NETLISTS_hpce_partition = $(CHECK_NETLIST_hpce_partition)
 NETLISTS_hpce = $(CHECK_NETLIST_hpce_partition) $(CHECK_NETLIST_hpce)
 
 $(CHECKS)/%/reset_rtl.f: FORCE
-	@$(call file_list,$(STDCELL_MODELS) $(SRAM_MODEL) $(RTL_$*) tests/reset/$(RESET_BENCH_$*).sv)
+	@$(call file_list,$(STDCELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL_$*) tests/reset/$(RESET_BENCH_$*).sv)
 
 own_netlists = $(filter $(CHECKS)/%,$(NETLISTS_$(1)))
 $(CHECKS)/%/reset_netlist.f: $(VT_MODELS) $(PHYSICAL_MODELS) $$(call own_netlists,$$*) FORCE
@@ -188,7 +190,7 @@ BIST_NETLISTS ?= $(BUILD)/hpce_partition/6_final.v $(BUILD)/hpce/6_final.v
 BIST_TIMEOUT := 30m
 
 $(CHECKS)/hpce/bist_rtl.f: FORCE
-	@$(call file_list,$(STDCELL_MODELS) $(SRAM_MODEL) $(RTL_hpce) $(BIST_BENCH_FILES))
+	@$(call file_list,$(STDCELL_MODELS) $(SRAM_MODEL) $(CHECK_RTL_hpce) $(BIST_BENCH_FILES))
 
 $(CHECKS)/hpce/bist_netlist.f: $(VT_MODELS) $(PHYSICAL_MODELS) FORCE
 	@for netlist in $(BIST_NETLISTS); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done

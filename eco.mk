@@ -37,19 +37,16 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 # the release's chains and cell sizes, and the new netlist with those chains
 $(ECO_BUILD)/release_facts.txt: $(ECO_START) flow/lib/eco_facts.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@$(call layout_env,hpce) BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_FACTS=$@.new \
+	@$(call layout_env,hpce) BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_FACTS=$@ \
 	  $(LAYOUT) flow/lib/eco_facts.tcl > $(@D)/logs/eco_facts.log 2>&1 || { tail -20 $(@D)/logs/eco_facts.log; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the target keeps its date when its content is the same, so that the ECO stage is not redone
 $(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/release_facts.txt flow/lib/eco_target.tcl $(ECO_SCRIPTS)
-	@$(call layout_env,hpce) BUILD_DIR=$(ECO_BUILD) ECO_NETLIST=$< ECO_FACTS=$(ECO_BUILD)/release_facts.txt ECO_TARGET=$@.new \
+	@$(call layout_env,hpce) BUILD_DIR=$(ECO_BUILD) ECO_NETLIST=$< ECO_FACTS=$(ECO_BUILD)/release_facts.txt ECO_TARGET=$@ \
 	  $(LAYOUT) flow/lib/eco_target.tcl > $(@D)/logs/eco_target.log 2>&1 || { tail -20 $(@D)/logs/eco_target.log; exit 1; }
 	@grep -h "^eco:" $(@D)/logs/eco_target.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the ECO on the routed top, to the final database, netlist and parasitics
-$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco_target.v $(ECO_START) flow/hpce/eco.tcl flow/hpce/setup.tcl flow/lib/checks.tcl \
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco_target.v $(ECO_BUILD)/release_facts.txt $(ECO_START) flow/hpce/eco.tcl flow/hpce/setup.tcl flow/lib/checks.tcl \
   $(ECO_SCRIPTS) $(MACRO_VIEWS_hpce) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(HOOKS) $(ECO_HOOKS) $(call constraint_files,hpce),$(call layout_env,hpce))
 
@@ -85,7 +82,7 @@ eco: $(ECO_BUILD)/6_final.gds $(addprefix $(ECO_BUILD)/6_final,.png _grid.png _c
 # the top's come from the ECO's database, netlist and parasitics with the patched RTL and bench.
 ECO_CHECKS := $(BUILD)/checks-eco
 ECO_CHECK_SETTINGS = CHECKS=$(ECO_CHECKS) CHECK_STAGE=6_final CHECK_DEF_hpce=$(ECO_BUILD)/6_final.def \
-  CHECK_NETLIST_hpce=$(ECO_BUILD)/6_final.v CHECK_SPEF_hpce=$(ECO_BUILD)/6_final.spef RTL_hpce='$(ECO_RTL)' \
+  CHECK_NETLIST_hpce=$(ECO_BUILD)/6_final.v CHECK_SPEF_hpce=$(ECO_BUILD)/6_final.spef CHECK_RTL_hpce='$(ECO_RTL)' \
   BIST_NETLISTS='$(BUILD)/hpce_partition/6_final.v $(ECO_BUILD)/6_final.v' BIST_BENCH_FILES='$(ECO_BENCH_FILES)'
 eco-checks: $(ECO_BUILD)/6_final.odb $(ECO_SOURCE)/design.json
 	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-clock-spread-hpce check-bist-netlist-hpce \
