@@ -46,15 +46,16 @@ covers it. Cases that held are listed after the table.
    * - Reset synchronizers on the scan chains reset the design in shift when a 0 reaches their last stage.
      - serious
      - While ``test_mode`` is 1 the reset wrappers pass the reset ports straight through.
-     - The scan shift simulation through every chain with a flush pattern, on the final netlist (to come with
-       the first full layout pass).
+     - The scan shift simulation through every chain with a random stream, on the final netlists
+       (``check-scan-hpce``), clean through all 72 chains in runs R22 and R24.
    * - One test clock mux cannot serve shift and capture: on ``test_mode`` the AXI domain is captured at 640 ps,
        and on ``scan_en`` with the divider on a chain it gets an extra edge.
      - serious
      - The mux selects on ``scan_en``. The divide-by-two register is off the chains and held cleared while
        ``scan_en`` is 1, and ``scan_en`` changes only with ``clk`` stopped low.
      - The capture-mode constraints, which time the AXI domain at 1,280 ps; a load, capture and unload
-       simulation of the AXI domain on the netlist (to come with the first full layout pass).
+       simulation of the AXI domain on the final netlist (``check-scan-hpce``), with no mismatch in runs R22
+       and R24.
    * - ``rst_n`` alone clears the divider, so ``axi_aclk`` gets a 0.2 ns high phase and then stops for the
        whole core reset.
      - serious

@@ -592,3 +592,32 @@ Sign-off's static IR check on the R19 layout, with the sources over each bump's 
 (1.04%) on VDD and 7.03 mV (1.12%) on VSS, the worst point over ``u_partition0``, at 496.8 mW, against the
 derived 6.0 mV and the 12.0 mV limit.
 
+
+Engineering changes
+-------------------
+
+A change after release is made on the released top's routed database, so that the partitions, their views
+and every released cell that the change does not need stay as they were. The committed RTL and bench remain
+those of the release, and ``make`` rebuilds the released databases unchanged. The change is a pair of patches
+under ``eco/``, which the build applies to a copy of the sources, and a flow script of the level
+(``flow/hpce/eco.tcl``) on the steps that any level's change shares (``flow/lib/eco.tcl``).
+
+The patched RTL is synthesized with the release's script and settings. The release's scan chains, lockup
+latches included, and the sizes of the cells that keep their names are copied onto the new netlist by name, so
+that the netlist update changes only the logic of the edit. The update pairs registers and ports by name,
+keeps the cells and wires that still carry the same signals, and removes the rest. New cells are placed among
+the released cells, which stay locked, at the median of the cells that drive and take their nets, with a
+released cell weighing three new ones. New flops take the clock leaf of the nearest released flop on their
+own clock branch and join the nearest chains, at most five to a chain and with hops under 20 um, which keeps
+every chain within 1% of the mean and the 25 um hop limit. Repairs may size and buffer the new cells and
+buffer the released nets that reach them; every other released cell and net is held, because estimates from
+global routes read released paths up to 60 ps worse than extraction. The changed nets are routed again,
+repaired on extracted wires, filled, and written with their parasitics.
+
+The change's own sign-off configuration (``signoff/hpce_eco.toml``) includes the top's locked limits and
+freezes the pins, their order, the outline, the placement and the clock tree against the released database.
+The new flops, as new sinks of the tree, and the cells that the update removed are its only exceptions.
+
+Release 1.2 adds FIFO_PEAK (interface, section FIFO_PEAK) and IDCODE version 2 in this way. FIFO_PEAK is a
+10-bit register in the counters beside the client FIFO's occupancy register, cleared with the counters and
+read through the AXI read-data multiplexer.
