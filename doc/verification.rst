@@ -364,9 +364,9 @@ frames.
      - The counter is cleared at every pass start. Proved for ``hpce_frame_control`` (``miter108``, 1 s):
        every output is equal but for ``issue_count`` and ``data_count`` while their valid is 0. The lanes,
        their only reader, take a count outside a valid cycle only into registers that are read behind the
-       valid that came with them (``valid_in``, ``valid_a``, ``transpose_a``); ``miter108_lane.sv`` states
-       this for the four lanes but does not finish within 30 minutes, so that half rests on the argument
-       and on co-simulation.
+       valid that came with them (``valid_in``, ``valid_a``, ``transpose_a``). ``miter108_lane.sv`` states
+       this for the four lanes (``run.sh OUT 108_lane``), but neither yices in 30 minutes nor ABC's PDR in 15
+       minutes on one lane finishes it, so that half rests on the argument and on co-simulation.
 
 The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is set aside by sign-off's rule
 (scan mode only).

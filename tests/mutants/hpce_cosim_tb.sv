@@ -7,25 +7,27 @@
 module hpce_cosim_tb;
   hpce_tb tb ();
 
-  logic         client_ready;
-  logic         line_valid, line_first, line_last;
-  logic [255:0] line_data;
-  logic         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid;
-  logic [1:0]   s_axi_bresp, s_axi_rresp;
-  logic [31:0]  s_axi_rdata;
-  logic         axi_aclk, tdo;
-  logic [71:0]  scan_out;
+  logic gold_client_ready, gold_line_valid, gold_line_first, gold_line_last;
+  logic [255:0] gold_line_data;
+  logic gold_s_axi_awready, gold_s_axi_wready, gold_s_axi_bvalid, gold_s_axi_arready, gold_s_axi_rvalid;
+  logic [1:0] gold_s_axi_bresp, gold_s_axi_rresp;
+  logic [31:0] gold_s_axi_rdata;
+  logic gold_axi_aclk, gold_tdo;
+  logic [71:0] gold_scan_out;
 
   `GOLD gold (
     .clk(tb.clk), .rst_n(tb.rst_n), .client_valid(tb.client_valid), .client_last(tb.client_last),
-    .client_data(tb.client_data), .client_ready, .line_valid, .line_first, .line_last, .line_data,
+    .client_data(tb.client_data), .client_ready(gold_client_ready), .line_valid(gold_line_valid),
+    .line_first(gold_line_first), .line_last(gold_line_last), .line_data(gold_line_data),
     .s_axi_awaddr(tb.s_axi_awaddr), .s_axi_awprot(tb.s_axi_awprot), .s_axi_awvalid(tb.s_axi_awvalid),
-    .s_axi_awready, .s_axi_wdata(tb.s_axi_wdata), .s_axi_wstrb(tb.s_axi_wstrb),
-    .s_axi_wvalid(tb.s_axi_wvalid), .s_axi_wready, .s_axi_bresp, .s_axi_bvalid,
-    .s_axi_bready(tb.s_axi_bready), .s_axi_araddr(tb.s_axi_araddr), .s_axi_arprot(tb.s_axi_arprot),
-    .s_axi_arvalid(tb.s_axi_arvalid), .s_axi_arready, .s_axi_rdata, .s_axi_rresp, .s_axi_rvalid,
-    .s_axi_rready(tb.s_axi_rready), .axi_aclk, .axi_aresetn(tb.axi_aresetn), .tck(tb.tck), .tms(tb.tms),
-    .tdi(tb.tdi), .trst_n(tb.trst_n), .tdo, .scan_en(tb.scan_en), .scan_in(tb.scan_in), .scan_out);
+    .s_axi_awready(gold_s_axi_awready), .s_axi_wdata(tb.s_axi_wdata), .s_axi_wstrb(tb.s_axi_wstrb),
+    .s_axi_wvalid(tb.s_axi_wvalid), .s_axi_wready(gold_s_axi_wready), .s_axi_bresp(gold_s_axi_bresp),
+    .s_axi_bvalid(gold_s_axi_bvalid), .s_axi_bready(tb.s_axi_bready), .s_axi_araddr(tb.s_axi_araddr),
+    .s_axi_arprot(tb.s_axi_arprot), .s_axi_arvalid(tb.s_axi_arvalid), .s_axi_arready(gold_s_axi_arready),
+    .s_axi_rdata(gold_s_axi_rdata), .s_axi_rresp(gold_s_axi_rresp), .s_axi_rvalid(gold_s_axi_rvalid),
+    .s_axi_rready(tb.s_axi_rready), .axi_aclk(gold_axi_aclk), .axi_aresetn(tb.axi_aresetn), .tck(tb.tck),
+    .tms(tb.tms), .tdi(tb.tdi), .trst_n(tb.trst_n), .tdo(gold_tdo), .scan_en(tb.scan_en),
+    .scan_in(tb.scan_in), .scan_out(gold_scan_out));
 
   int differences = 0;
   int partition_differences = 0;
@@ -53,29 +55,6 @@ module hpce_cosim_tb;
 
   `define CMP(name) if (gold_``name !== tb.dut.name) differ(`"name`", 256'(gold_``name), 256'(tb.dut.name));
 
-  logic gold_client_ready, gold_line_valid, gold_line_first, gold_line_last;
-  logic [255:0] gold_line_data;
-  logic gold_s_axi_awready, gold_s_axi_wready, gold_s_axi_bvalid, gold_s_axi_arready, gold_s_axi_rvalid;
-  logic [1:0] gold_s_axi_bresp, gold_s_axi_rresp;
-  logic [31:0] gold_s_axi_rdata;
-  logic gold_axi_aclk, gold_tdo;
-  logic [71:0] gold_scan_out;
-  assign gold_client_ready = client_ready;
-  assign gold_line_valid = line_valid;
-  assign gold_line_first = line_first;
-  assign gold_line_last = line_last;
-  assign gold_line_data = line_data;
-  assign gold_s_axi_awready = s_axi_awready;
-  assign gold_s_axi_wready = s_axi_wready;
-  assign gold_s_axi_bvalid = s_axi_bvalid;
-  assign gold_s_axi_arready = s_axi_arready;
-  assign gold_s_axi_rvalid = s_axi_rvalid;
-  assign gold_s_axi_bresp = s_axi_bresp;
-  assign gold_s_axi_rresp = s_axi_rresp;
-  assign gold_s_axi_rdata = s_axi_rdata;
-  assign gold_axi_aclk = axi_aclk;
-  assign gold_tdo = tdo;
-  assign gold_scan_out = scan_out;
 
   always @(negedge tb.clk) begin
     if (tb.reset_seen && tb.scan_en === 1'b0) begin

@@ -72,28 +72,23 @@ module hpce_probe_tb;
     end
   end
 
+  // one signal of each of the 36 SRAM wrappers, SRAM n at bit n (8p + 4t + k in partition p, 32 + 2b + h in
+  // the client FIFO)
+`define PROBE_PARTITION_SRAMS(p, name) \
+    tb.dut.u_partition``p.g_bank[3].g_triangle[1].u_sram.name, tb.dut.u_partition``p.g_bank[2].g_triangle[1].u_sram.name, \
+    tb.dut.u_partition``p.g_bank[1].g_triangle[1].u_sram.name, tb.dut.u_partition``p.g_bank[0].g_triangle[1].u_sram.name, \
+    tb.dut.u_partition``p.g_bank[3].g_triangle[0].u_sram.name, tb.dut.u_partition``p.g_bank[2].g_triangle[0].u_sram.name, \
+    tb.dut.u_partition``p.g_bank[1].g_triangle[0].u_sram.name, tb.dut.u_partition``p.g_bank[0].g_triangle[0].u_sram.name
+`define PROBE_SRAMS(name) { \
+    tb.dut.u_client_fifo.g_bank[1].g_half[1].u_sram.name, tb.dut.u_client_fifo.g_bank[1].g_half[0].u_sram.name, \
+    tb.dut.u_client_fifo.g_bank[0].g_half[1].u_sram.name, tb.dut.u_client_fifo.g_bank[0].g_half[0].u_sram.name, \
+    `PROBE_PARTITION_SRAMS(3, name), `PROBE_PARTITION_SRAMS(2, name), `PROBE_PARTITION_SRAMS(1, name), \
+    `PROBE_PARTITION_SRAMS(0, name)}
+
   // top 94: from the BIST clear cycle until the mode bit has reached every memory, no traffic
   // command reaches any of the 36 SRAMs and no frame moves
   logic [35:0] traffic_ce;
-  assign traffic_ce = {
-    tb.dut.u_client_fifo.g_bank[1].g_half[1].u_sram.ce, tb.dut.u_client_fifo.g_bank[1].g_half[0].u_sram.ce,
-    tb.dut.u_client_fifo.g_bank[0].g_half[1].u_sram.ce, tb.dut.u_client_fifo.g_bank[0].g_half[0].u_sram.ce,
-    tb.dut.u_partition3.g_bank[3].g_triangle[1].u_sram.ce, tb.dut.u_partition3.g_bank[2].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition3.g_bank[1].g_triangle[1].u_sram.ce, tb.dut.u_partition3.g_bank[0].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition3.g_bank[3].g_triangle[0].u_sram.ce, tb.dut.u_partition3.g_bank[2].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition3.g_bank[1].g_triangle[0].u_sram.ce, tb.dut.u_partition3.g_bank[0].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition2.g_bank[3].g_triangle[1].u_sram.ce, tb.dut.u_partition2.g_bank[2].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition2.g_bank[1].g_triangle[1].u_sram.ce, tb.dut.u_partition2.g_bank[0].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition2.g_bank[3].g_triangle[0].u_sram.ce, tb.dut.u_partition2.g_bank[2].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition2.g_bank[1].g_triangle[0].u_sram.ce, tb.dut.u_partition2.g_bank[0].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition1.g_bank[3].g_triangle[1].u_sram.ce, tb.dut.u_partition1.g_bank[2].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition1.g_bank[1].g_triangle[1].u_sram.ce, tb.dut.u_partition1.g_bank[0].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition1.g_bank[3].g_triangle[0].u_sram.ce, tb.dut.u_partition1.g_bank[2].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition1.g_bank[1].g_triangle[0].u_sram.ce, tb.dut.u_partition1.g_bank[0].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition0.g_bank[3].g_triangle[1].u_sram.ce, tb.dut.u_partition0.g_bank[2].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition0.g_bank[1].g_triangle[1].u_sram.ce, tb.dut.u_partition0.g_bank[0].g_triangle[1].u_sram.ce,
-    tb.dut.u_partition0.g_bank[3].g_triangle[0].u_sram.ce, tb.dut.u_partition0.g_bank[2].g_triangle[0].u_sram.ce,
-    tb.dut.u_partition0.g_bank[1].g_triangle[0].u_sram.ce, tb.dut.u_partition0.g_bank[0].g_triangle[0].u_sram.ce};
+  assign traffic_ce = `PROBE_SRAMS(ce);
 
   int clear_window = 0;
 
@@ -141,25 +136,7 @@ module hpce_probe_tb;
   // partition 91 and 99 (and any comparator mutant): no checked BIST read ever differs, so a
   // mutant that only removes or skips the comparison changes nothing with fault-free memories
   logic [35:0] mismatch;
-  assign mismatch = {
-    tb.dut.u_client_fifo.g_bank[1].g_half[1].u_sram.mismatch, tb.dut.u_client_fifo.g_bank[1].g_half[0].u_sram.mismatch,
-    tb.dut.u_client_fifo.g_bank[0].g_half[1].u_sram.mismatch, tb.dut.u_client_fifo.g_bank[0].g_half[0].u_sram.mismatch,
-    tb.dut.u_partition3.g_bank[3].g_triangle[1].u_sram.mismatch, tb.dut.u_partition3.g_bank[2].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition3.g_bank[1].g_triangle[1].u_sram.mismatch, tb.dut.u_partition3.g_bank[0].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition3.g_bank[3].g_triangle[0].u_sram.mismatch, tb.dut.u_partition3.g_bank[2].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition3.g_bank[1].g_triangle[0].u_sram.mismatch, tb.dut.u_partition3.g_bank[0].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition2.g_bank[3].g_triangle[1].u_sram.mismatch, tb.dut.u_partition2.g_bank[2].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition2.g_bank[1].g_triangle[1].u_sram.mismatch, tb.dut.u_partition2.g_bank[0].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition2.g_bank[3].g_triangle[0].u_sram.mismatch, tb.dut.u_partition2.g_bank[2].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition2.g_bank[1].g_triangle[0].u_sram.mismatch, tb.dut.u_partition2.g_bank[0].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition1.g_bank[3].g_triangle[1].u_sram.mismatch, tb.dut.u_partition1.g_bank[2].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition1.g_bank[1].g_triangle[1].u_sram.mismatch, tb.dut.u_partition1.g_bank[0].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition1.g_bank[3].g_triangle[0].u_sram.mismatch, tb.dut.u_partition1.g_bank[2].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition1.g_bank[1].g_triangle[0].u_sram.mismatch, tb.dut.u_partition1.g_bank[0].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition0.g_bank[3].g_triangle[1].u_sram.mismatch, tb.dut.u_partition0.g_bank[2].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition0.g_bank[1].g_triangle[1].u_sram.mismatch, tb.dut.u_partition0.g_bank[0].g_triangle[1].u_sram.mismatch,
-    tb.dut.u_partition0.g_bank[3].g_triangle[0].u_sram.mismatch, tb.dut.u_partition0.g_bank[2].g_triangle[0].u_sram.mismatch,
-    tb.dut.u_partition0.g_bank[1].g_triangle[0].u_sram.mismatch, tb.dut.u_partition0.g_bank[0].g_triangle[0].u_sram.mismatch};
+  assign mismatch = `PROBE_SRAMS(mismatch);
 
   always @(posedge tb.clk) begin
     if (active && tb.dut.u_bist_controller.state != 3'd0) begin

@@ -120,6 +120,8 @@ def main():
     if mutant == '6':
         partition_inputs(out)
         return
+    if mutant == '108_lane':
+        return  # both lanes are the RTL's; the miter frees the counts outside their valid cycles
     for source, module, instances, replacements in MUTANTS[mutant]:
         copy(source, module, instances, replacements, out)
 
