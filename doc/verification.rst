@@ -129,9 +129,9 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
    * - ``workload``
      - 16 frames with ``client_valid`` held at 1. Every frame after the first starts exactly 511 cycles after
        the one before. Prints ``frame_cycles`` and ``latency_cycles``, and gives the activity for power.
-     - Throughput and latency requirements. Review case of the FIFO bank collision: the client at one beat a
-       cycle reaches even occupancy whenever the distributor pauses at a frame change, and the stream stays
-       exact at 511 cycles a frame.
+     - Throughput and latency requirements. The client at one beat a cycle, with the stream exact at 511
+       cycles a frame. The bank collision of the client FIFO is not reached: FIFO_PEAK (release 1.2) reads 1
+       after this traffic, so the occupancy never reaches 2.
    * - ``bursts``
      - 5 frames with 35% idle cycles and two holds of up to 600 cycles in mid-frame.
      - Client stream with gaps and starvation.
@@ -448,6 +448,55 @@ The ``bist_late_last`` run, the ``test_mode_start`` steps and the fixed-latency 
 survivors. The fixed-latency check catches the write-back ``ready`` inversion, which delays every pass in its
 partition by one cycle. ``test_mode_start`` catches the ``test_mode`` synchronizer with its second stage
 clocked on the falling edge of ``clk``, which starts ``axi_aclk`` one ``clk`` edge early in test mode.
+
+Release 1.2 bench
+=================
+
+Release 1.2 adds FIFO_PEAK and IDCODE version 2 by an ECO, and its bench is the patch
+``eco/fifo_peak/tb.patch`` on ``tb/hpce_tb.sv``, which ``make eco`` applies to a copy. The jtag and tap_reset
+runs expect IDCODE 0x24850001. The registers run finds 0x030 mapped and read-only, and then runs the
+``fifo_peak`` steps, since the design file allows twelve runs at most (``+test=fifo_peak`` runs them alone).
+They judge FIFO_PEAK from the ports alone. Single beats into an empty FIFO make the true peak exactly 0 or 1,
+and the clk edges of the beat, of ``rvalid`` and of the clearing write's ``bvalid`` are counted at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - expected
+   * - every read
+     - OKAY, bits 31:10 zero, at most 512
+   * - after ``rst_n``, a clear, or no traffic
+     - 0
+   * - three frames at full rate, with reads alongside
+     - never falling, at least 1 at the end
+   * - a beat, then reads two and three clk edges later
+     - the old value, then the new one
+   * - reads at W, W + 1, W + 2 and W + 3 around a clear
+     - as the clear table of the interface gives
+   * - reads across ``rst_n``
+     - 0 from the second clk edge of the reset on
+   * - a BIST run, ``trst_n``, a TMS reset, ``axi_aresetn``
+     - unchanged
+   * - writes of 0, all ones and 1 to FIFO_PEAK
+     - SLVERR, value unchanged
+
+A zero-delay simulator may run the AXI domain after the clk domain at an edge that they share, and a read
+then takes FIFO_PEAK from the cycle after the edge. The run finds out which order applies from ``line_data``
+during traffic and judges reads by it.
+
+The steps fail on the released RTL (the read of 0x030 answers SLVERR and the IDCODE reads 0x14850001) and on
+seven of eight faulty copies of the patched RTL in sign-off's simulator: a peak not cleared by
+CLEAR_COUNTERS, one that lags one more cycle, a clear one cycle late, a peak not held at 0 during ``rst_n``,
+one cleared by ``axi_aresetn``, one cleared by a write to it, and a write to it answered OKAY. A clear one
+cycle early passes there and fails only in the RTL simulator, which runs the domains in the other order at a
+shared edge. It is a listed miss.
+
+FIFO_PEAK never read above 1 from the ports, in the workload run, with 20% gaps, or in a burst right after
+``rst_n``: the distributor takes each word as it arrives. Bits 9:1, the limit of 512 and the bank collision
+at even occupancy are not exercised. Where the occupancy of a cycle starts after a clear, and whether a word
+written in the last cycle before a clear is counted at W + 3, depend on when the distributor reads it, which
+the interface does not fix, so the run accepts 0 or 1 there.
 
 Not covered
 ===========
