@@ -26,6 +26,7 @@
     "rtl/top/hpce_distributor.sv",
     "rtl/top/hpce_output_sequencer.sv",
     "rtl/top/hpce_scan_tail.sv",
+    "rtl/top/hpce_revision.sv",
     "rtl/top/hpce_tap.sv"
   ],
   "inc": [],

@@ -44,6 +44,7 @@
       "rtl/top/hpce_distributor.sv",
       "rtl/top/hpce_output_sequencer.sv",
       "rtl/top/hpce_scan_tail.sv",
+      "rtl/top/hpce_revision.sv",
       "rtl/top/hpce_tap.sv",
       "tb/hpce_ref_pkg.sv",
       "tb/hpce_tb.sv"

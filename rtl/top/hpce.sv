@@ -103,6 +103,8 @@ module hpce (
   logic [31:0]  frames_out;
   logic [31:0]  short_frames;
   logic [31:0]  long_frames;
+  logic [9:0]   fifo_level;
+  logic [9:0]   fifo_peak;
 
   // clocks and resets
   hpce_clock_reset u_clock_reset (
@@ -180,6 +182,7 @@ module hpce (
     .write_data   (write_data),
     .space        (fifo_space),
     .empty        (fifo_empty),
+    .level        (fifo_level),
     .read_request (read_request),
     .read_ok      (read_ok),
     .read_valid   (read_valid),
@@ -373,10 +376,12 @@ module hpce (
     .frame_out    (frame_sent),
     .frame_short  (frame_short),
     .frame_long   (frame_long),
+    .fifo_level   (fifo_level),
     .frames_in    (frames_in),
     .frames_out   (frames_out),
     .short_frames (short_frames),
-    .long_frames  (long_frames)
+    .long_frames  (long_frames),
+    .fifo_peak    (fifo_peak)
   );
 
   hpce_axi_regs #(
@@ -413,7 +418,8 @@ module hpce (
     .short_frames   (short_frames),
     .long_frames    (long_frames),
     .bist_result    (bist_result),
-    .bist_cycles    (bist_cycles)
+    .bist_cycles    (bist_cycles),
+    .fifo_peak      (fifo_peak)
   );
 
   // the layout inserts the top chains ahead of these registers

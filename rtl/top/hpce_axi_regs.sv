@@ -32,7 +32,8 @@ module hpce_axi_regs #(
   input  logic [31:0] short_frames,
   input  logic [31:0] long_frames,
   input  logic [35:0] bist_result,
-  input  logic [31:0] bist_cycles
+  input  logic [31:0] bist_cycles,
+  input  logic [9:0]  fifo_peak
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -50,6 +51,7 @@ module hpce_axi_regs #(
   localparam logic [9:0] WORD_BIST_FAIL_HI = 10'h009;
   localparam logic [9:0] WORD_BIST_CYCLES = 10'h00A;
   localparam logic [9:0] WORD_SCRATCH = 10'h00B;
+  localparam logic [9:0] WORD_FIFO_PEAK = 10'h00C;
 
   localparam logic [31:0] ID_VALUE = 32'h4850_4345;
   localparam logic [31:0] CONFIG_VALUE = {16'(D_FIXED), 8'd0, 4'd4, 4'd4};
@@ -155,7 +157,7 @@ module hpce_axi_regs #(
   assign read_go = ar_full & ~r_valid;
   assign ar_full_next = ~read_go & (ar_full | (s_axi_arvalid & ar_ready));
   assign r_valid_next = read_go | (r_valid & ~s_axi_rready);
-  assign read_known = ar_word <= WORD_SCRATCH;
+  assign read_known = ar_word <= WORD_FIFO_PEAK;
 
   always_comb begin
     case (ar_word)
@@ -170,6 +172,7 @@ module hpce_axi_regs #(
       WORD_BIST_FAIL_HI: read_value = {28'd0, bist_result[35:32]};
       WORD_BIST_CYCLES:  read_value = bist_cycles;
       WORD_SCRATCH:      read_value = scratch;
+      WORD_FIFO_PEAK:    read_value = {22'd0, fifo_peak};
       default:           read_value = '0;
     endcase
   end

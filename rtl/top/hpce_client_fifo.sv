@@ -8,6 +8,7 @@ module hpce_client_fifo (
   input  logic [255:0] write_data,
   output logic         space,
   output logic         empty,
+  output logic [9:0]   level,
   input  logic         read_request,
   output logic         read_ok,
   output logic         read_valid,
@@ -187,6 +188,7 @@ module hpce_client_fifo (
     end
   end
 
+  assign level = occupancy;
   assign read_valid = read_pipe[2];
   assign read_data = read_valid ? bank_rdata[bank_pipe[2]] : '0;
 

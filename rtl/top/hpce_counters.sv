@@ -6,10 +6,12 @@ module hpce_counters (
   input  logic        frame_out,
   input  logic        frame_short,
   input  logic        frame_long,
+  input  logic [9:0]  fifo_level,
   output logic [31:0] frames_in,
   output logic [31:0] frames_out,
   output logic [31:0] short_frames,
-  output logic [31:0] long_frames
+  output logic [31:0] long_frames,
+  output logic [9:0]  fifo_peak
 );
 
   logic        clear_all;
@@ -39,6 +41,15 @@ module hpce_counters (
           count[index][31:8] <= upper_plus[index];
         end
       end
+    end
+  end
+
+  // highest FIFO occupancy, one cycle behind the count
+  always_ff @(posedge clk) begin
+    if (clear_all) begin
+      fifo_peak <= '0;
+    end else if (fifo_level > fifo_peak) begin
+      fifo_peak <= fifo_level;
     end
   end
 

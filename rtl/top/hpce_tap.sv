@@ -15,7 +15,11 @@ module hpce_tap (
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST = 4'b1000;
   localparam logic [3:0] IR_SCAN_MODE = 4'b1001;
-  localparam logic [31:0] IDCODE = 32'h1485_0001;
+  // IDCODE: version, part number 0x4850, manufacturer field 0 (set at chip integration), 1. The
+  // version comes from revision cells, so that a metal-only change can set it.
+  localparam logic [3:0] VERSION = 4'd3;
+  localparam logic [15:0] PART_NUMBER = 16'h4850;
+  localparam logic [10:0] MANUFACTURER = 11'd0;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
@@ -35,6 +39,17 @@ module hpce_tap (
     EXIT2_IR,
     UPDATE_IR
   } state_t;
+
+  logic [3:0]  version;
+  logic [31:0] idcode;
+
+  hpce_revision #(
+    .VERSION (VERSION)
+  ) u_revision (
+    .version (version)
+  );
+
+  assign idcode = {version, PART_NUMBER, MANUFACTURER, 1'b1};
 
   state_t      state;
   state_t      state_next;
@@ -117,7 +132,7 @@ module hpce_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        dr_shift <= {8'd0, IDCODE};
+        dr_shift <= {8'd0, idcode};
       end else if (select_bist) begin
         dr_shift <= {bist_result & {36{done_seen}}, 1'b0, bist_pass & done_seen, done_seen, busy_seen};
       end else if (select_scan_mode) begin
