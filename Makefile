@@ -56,8 +56,8 @@ SYNTH_LIBS = $(call corner_libs,SS,LVT RVT) $(call macro_libs,$(1),SS)
 layout_libs = $(call corner_libs,$(2),LVT RVT SLVT) $(call macro_libs,$(1),$(2))
 
 COMMON_SCRIPTS := flow/lib/common.tcl
-FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/lib/scan.tcl flow/lib/floorplan.tcl
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/lib/scan.tcl flow/lib/scan_order.py flow/lib/place.tcl
+FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/spare_islands.py flow/lib/floorplan.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/scan_order.py flow/lib/place.tcl
 HOOKS = $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 constraint_files = $(wildcard constraints/common/*.tcl constraints/$(1)/*)
 

@@ -109,6 +109,13 @@ foreach name {u_partition0 u_partition1 u_partition2 u_partition3} {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $channel_width
 
+# spare cells
+# An island stands at the middle of the AXI box first, and the islands whose middle lies in the box
+# clock their flops on the AXI clock, where the AXI registers sit.
+set axi_net [[[[ord::get_db_block] findInst u_clock_reset.u_clock_mux.u_mux] findITerm Y] getNet]
+place_spare_islands [list [list [expr {$axi_left + $axi_region_width / 2}] $spine_middle]] \
+  [list [list $axi_left $spine_bottom [expr {$axi_left + $axi_region_width}] $north_row] $axi_net]
+
 # power grid
 # M1, M2, M5 and M6 serve the standard cells around the partitions. M7 straps cross the partitions
 # and land on their M6 supply pins, and an M8 and M9 mesh feeds M7 from the bumps. The partitions

@@ -47,6 +47,25 @@ set axi_pin_span 120.0
 # FIFO bank and half of an SRAM, from its instance name
 set sram_pattern {g_bank\[(\d)\]\.g_half\[(\d)\]}
 
+# spare cells (specification, section Spare cells)
+# Islands of spare cells, placed and fixed with the floorplan, keep every point of the rows within
+# 40 um of an island; the placer aims at 37 um, which leaves 3 um for an island's own extent. An
+# island's tie-low cells tie every gate input and flop data input, 20 pins a tie cell.
+set spare_radius 40.0
+set spare_design_radius 37.0
+set spare_tie_fanout 20
+# The top's rows are long and narrow (the FIFO column, the spine, the south corridor and the east
+# column), so the reach sets the count: about 34 islands, each with one cell of every kind.
+set spare_island_rows 2
+set spare_mix {
+  inv INVx2_ASAP7_75t_R 1  nand2 NAND2x1_ASAP7_75t_R 1  nor2 NOR2x1_ASAP7_75t_R 1
+  aoi21 AOI21x1_ASAP7_75t_R 1  oai21 OAI21x1_ASAP7_75t_R 1  xor2 XOR2x1_ASAP7_75t_R 1
+  mux2 AO22x1_ASAP7_75t_R 1  buf BUFx4_ASAP7_75t_R 1  sdff SDFHx1_ASAP7_75t_R 1  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+
+# the IDCODE version's revision cells, a pair a bit, kept together beside the TAP's capture logic
+set revision_pattern u_tap.u_revision.u_bit*
+
 # placement and scan
 set place_density 0.60
 set clock_ports {clk tck}

@@ -51,6 +51,9 @@ foreach inst [dict values $srams] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# spare cells
+place_spare_islands {} {}
+
 # power grid
 # M6 straps are the supply pins that the top lands its M7 straps on.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

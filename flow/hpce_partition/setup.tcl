@@ -19,6 +19,21 @@ set tap_distance 25
 # bank and triangle of an SRAM, from its instance name
 set sram_pattern {g_bank\[(\d)\]\.g_triangle\[(\d)\]}
 
+# spare cells (specification, section Spare cells)
+# Islands of spare cells, placed and fixed with the floorplan, keep every point of the rows within
+# 40 um of an island; the placer aims at 37 um, which leaves 3 um for an island's own extent. An
+# island's tie-low cells tie every gate input and flop data input, 20 pins a tie cell.
+set spare_radius 40.0
+set spare_design_radius 37.0
+set spare_tie_fanout 20
+# 16 islands of 48 cells come to about 1% of the partition's cells.
+set spare_island_rows 4
+set spare_mix {
+  inv INVx2_ASAP7_75t_R 6  nand2 NAND2x1_ASAP7_75t_R 6  nor2 NOR2x1_ASAP7_75t_R 5
+  aoi21 AOI21x1_ASAP7_75t_R 3  oai21 OAI21x1_ASAP7_75t_R 3  xor2 XOR2x1_ASAP7_75t_R 5
+  mux2 AO22x1_ASAP7_75t_R 5  buf BUFx4_ASAP7_75t_R 3  sdff SDFHx1_ASAP7_75t_R 5  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+
 # placement and scan
 set clock_ports {clk}
 set port_buffer_cell BUFx4_ASAP7_75t_R

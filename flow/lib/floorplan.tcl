@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 
 read_lefs
 read_libraries

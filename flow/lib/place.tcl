@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 
 read_libraries
 read_db $build_dir/2_floorplan.odb
@@ -7,6 +8,9 @@ read_timing_setup
 run_hook place
 
 global_placement -timing_driven -density $place_density
+if {[info exists revision_pattern]} {
+  keep_revision_cells $revision_pattern
+}
 
 stitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out $build_dir/reports/scan_chains.txt
 

@@ -88,6 +88,10 @@ proc close_scan_gaps {gap spacing bin_size} {
     }
     lassign $line index x y
     set inst [lindex $flops $index]
+    # spare flops stay where the floorplan fixed them
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
     set box [$inst getBBox]
     $inst setLocation [expr {[ord::microns_to_dbu $x] - [$box getDX] / 2}] [expr {[ord::microns_to_dbu $y] - [$box getDY] / 2}]
   }
@@ -394,7 +398,7 @@ proc remove_unloaded_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       foreach iterm [$inst getITerms] {
