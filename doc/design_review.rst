@@ -36,8 +36,10 @@ covers it. Cases that held are listed after the table.
        settles at 2/3 of a beat a cycle and a frame takes 711 cycles.
      - serious
      - The write wins and the read waits one cycle, which makes the occupancy odd again.
-     - The testbench run with the client at one beat a cycle: no beat lost and 511 cycles a frame. The
-       collision itself is not reached there: FIFO_PEAK reads 1 after that traffic (run R24).
+     - The client FIFO bench (``make check-fifo``), which reaches the collision in both banks, up to 16 words
+       below full, and checks every word read. The top's runs do not reach it, because the FIFO never holds
+       two words there, but the run with the client at one beat a cycle shows no beat lost at 511 cycles a
+       frame.
    * - BIST started over JTAG while a partition fills a triangle: the fold writer and BIST both want a bank,
        so either a good SRAM fails or a frame word is lost.
      - serious

@@ -498,6 +498,171 @@ at even occupancy are not exercised. Where the occupancy of a cycle starts after
 written in the last cycle before a clear is counted at W + 3, depend on when the distributor reads it, which
 the interface does not fix, so the run accepts 0 or 1 there.
 
+Client FIFO bench
+=================
+
+The client FIFO never holds more than one word in a run of the top bench. The client interface lets a frame
+in at one word a cycle at most, and the partition that takes frame n has freed its next triangle long before
+the frame arrives (the argument for top mutant 12 in section Mutants), so the distributor reads every word in
+the cycle after it is written. ``make fifo-top-occupancy`` runs the twelve runs of the design file around a
+probe of the FIFO's occupancy, and the highest occupancy is 1 in each of them. No legal input at the top
+ports fills the FIFO, so it is verified in a testbench of its own, ``client_fifo_tb`` in
+``tests/fifo/client_fifo_tb.sv``.
+
+The bench holds the client interface, the FIFO, the counters and the AXI register block, connected as in the
+top, with the SRAM model and the kit's cell models. It takes the distributor's place at the read port, and it
+can also write the FIFO itself, because the client interface stops at the space limit and never fills the
+FIFO. ``clk`` and ``axi_clk`` rise in the same simulation update, as the balanced clock tree makes them, so a
+read of FIFO_PEAK is judged in the cycle that the interface names and the order of the domains at a shared
+edge does not arise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - step
+     - stimulus
+   * - fill
+     - A word written in every cycle with the reads held, up to 512 words. Then a read and a write offered in
+       every cycle for 1,536 cycles, which keeps the FIFO at 511 and 512 words while the pointers wrap three
+       times, and a drain with writes in 30% of the cycles.
+   * - random walk
+     - Twelve spells of 1,500 cycles, with writes and reads offered in 0% to 100% of the cycles.
+   * - clears
+     - CLEAR_COUNTERS with a read of FIFO_PEAK whose ``rvalid`` rises at W, W + 1, W + 2 and W + 3
+       (``axi_clk`` edges). Each is made once with the peak rising with the occupancy in every cycle, and
+       once with the occupancy rising below an old peak of 512.
+   * - ``rst_n``
+     - 40 cycles of ``rst_n`` with at least 300 words held, then traffic.
+   * - client
+     - The client interface writes. Two whole frames at one beat a cycle with the reads held, the rest with
+       reads in 60% of the cycles. Then frames of 474, 12, 490 and 474 beats with the reads held until the
+       padding of the short frame stops at the space limit.
+
+FIFO_PEAK is read throughout, with random gaps and ``rready`` delays, about 3,100 times a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - rule
+   * - words
+     - Every word read equals the word written, in order, and ``read_valid`` follows every read after the
+       same number of edges.
+   * - bank collision
+     - ``read_ok`` is 0 when the FIFO is empty, or holds an even number of words while a word is written, and
+       1 otherwise (specification, section Client FIFO).
+   * - occupancy
+     - ``level`` equals the number of words held, which never exceeds 512.
+   * - space
+     - ``space`` is 0 whenever fewer than three words are free, and 1 while a whole frame of 474 words fits.
+   * - client words
+     - A beat taken at an edge is written at the next edge. A short frame is completed with zero words, and
+       beats past the 474th are not written.
+   * - FIFO_PEAK
+     - Every read returns the value held in the cycle that the edge of ``rvalid`` ends. At each edge the value
+       takes the larger of itself and the occupancy of the cycle that the edge ends. It is 0 from the second
+       edge of ``rst_n`` on, and the clear acts at the second and third ``clk`` edge after W, which gives the
+       table of the interface, section FIFO_PEAK.
+
+The interface gives no number for the space limit, only that ``client_ready`` is low while the FIFO is full.
+``client_ready`` is registered and follows ``space`` at the next edge, a beat is taken at the edge after that
+and written one edge later, so a word can still be written at the third edge after the one whose occupancy
+``space`` shows. Three free words are therefore the least that keeps the FIFO from overflowing. The lower
+bound reads "the client FIFO holds one frame" (specification) as room for 474 words.
+
+The run fails unless each of these cases occurs: the FIFO full, also with its oldest word away from entry 0,
+a write and a read across the wrap from entry 511 to entry 0, a collision in each bank and one within 16
+words of full, ``space`` falling and rising, the client and a padding held at the space limit, a short and a
+long frame, FIFO_PEAK read above 1 and at 512, a read at each of W to W + 3, a read at the edge that ends a
+new high, a new high at an edge where the clear acts, and a read during ``rst_n``.
+
+Results
+-------
+
+``make check-fifo`` with ``+seed=1`` passes in about 1 s of run time (35,643 ``clk`` cycles), and so do
+seeds 2 to 7. The bench also passes when it is built as sign-off builds its bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - words written and read back
+     - 19,161
+   * - collisions in bank 0 and bank 1
+     - 947 and 980, of which 707 within 16 words of full
+   * - cycles with 512 words
+     - 3,829
+   * - FIFO_PEAK reads, and those of 512
+     - 3,118 and 1,964
+   * - occupancy at which ``space`` is 0
+     - 505 and above (1 up to 504)
+   * - highest occupancy through the client interface
+     - 507
+   * - edges from a read to its ``read_valid``
+     - 3
+
+No RTL defect was found, and no miss is listed. The space limit lies 8 words below full where 3 would do, so
+the client interface never puts more than 507 words into the FIFO and 5 entries stay unused.
+
+The bench was run on faulty copies of single files, placed in ``build/fifo-faults`` and given through
+``FIFO_RTL``. It fails on each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - copy
+     - fault
+     - first failure
+   * - ``hpce_client_fifo``
+     - the collision ignored, so the read goes ahead against the write
+     - ``read_ok is 1 at 2 words with write_valid 1, expected 0``, edge 21
+   * - ``hpce_client_fifo``
+     - a read that waits on every write
+     - ``read_ok is 0 at 1 words with write_valid 1, expected 1``, edge 20
+   * - ``hpce_client_fifo``
+     - a space margin of 1 word
+     - ``space is 1 at 510 words``, edge 529
+   * - ``hpce_client_fifo``
+     - bank addresses from pointer bits 7:1, a wrap at 256
+     - ``word 0 out`` differs, edge 575
+   * - ``hpce_client_fifo``
+     - ``level`` of 9 bits
+     - ``level reads 0, the FIFO holds 512 words``, edge 531
+   * - ``hpce_counters``
+     - a new high that wins over the clear
+     - ``FIFO_PEAK reads 192 with rvalid at edge 22383, expected 0``, a read at W + 2
+   * - ``hpce_client_if``
+     - padding written whatever the space
+     - ``513 words written into a FIFO of 512``, edge 32010
+   * - ``hpce_client_if``
+     - ``write_valid`` set in the padding arm whatever the space, as top mutant 3
+     - ``client word 2078 written as d1d6...``, expected zero padding, edge 32003
+
+Top mutant 3 is killed here. Sign-off runs only the top bench, so its count of the top draw does not change,
+and mutants 3 and 12 still survive there. Mutant 12 lies in the distributor, outside this bench.
+
+The bench leaves the FIFO's ``clear`` input, its BIST ports, ``test_mode``, ``scan_en`` and ``axi_aresetn``
+at rest. The order in which the top's divided clock runs the two domains in a zero-delay simulation is left
+to the top bench.
+
+Running
+-------
+
+``tests/fifo/fifo.mk`` holds the targets::
+
+    make check-fifo
+    make fifo-top-occupancy
+
+``check-fifo`` takes the bench's RTL files from the design file, writes its file list and log to
+``build/fifo``, and passes only with a zero exit, ``BENCH PASS`` as the last bench line and no failure line
+within 10 minutes. ``FIFO_RTL`` replaces the RTL files, ``FIFO_RUN`` the plusargs (``+seed=N``) and
+``FIFO_OUT`` the folder. ``fifo-top-occupancy`` prints the highest occupancy of each run of the top bench and
+takes about 30 s.
+
 Not covered
 ===========
 
