@@ -1,7 +1,15 @@
-# ECO 1 on the released top: FIFO_PEAK at 0x030 and IDCODE version 2. The committed rtl/ and tb/ stay
-# those of the release. The patches are applied to a copy of them under the build folder, and the
-# ECO starts from the routed top of the release, whose partitions and views it reuses unchanged.
-ECO_PATCHES := eco/fifo_peak/rtl.patch eco/fifo_peak/tb.patch
+# An engineering change on the released top (specification, section Engineering changes). A change
+# is a folder under eco/ with patches to rtl/ and tb/, named by ECO_CHANGE. The committed rtl/ and tb/
+# stay those of the release: the patches are applied to a copy of them under the build folder, and
+# the change starts from the routed top of the release, whose partitions and views it reuses.
+ECO_CHANGE ?=
+
+.PHONY: eco eco-checks eco-equiv
+ifeq ($(ECO_CHANGE),)
+eco eco-checks eco-equiv:
+	@echo "no engineering change: ECO_CHANGE names none of the folders under eco/"; exit 1
+else
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_CHANGE)/*.patch))
 ECO_SOURCE := $(BUILD)/eco/source
 ECO_BUILD := $(BUILD)/eco/hpce
 ECO_START := $(BUILD)/hpce/6_final.odb
@@ -65,17 +73,17 @@ $(ECO_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_hpce) --reference-dir $(abspath $(@D)) > /dev/null
 
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/klayout.lyt $(MACRO_GDS_hpce)
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(ECO_BUILD)/klayout.lyt $(MACRO_GDS_hpce) scripts/gds_clear_dates.py
 	@echo "GDS of the ECO"
 	@GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=hpce -rd in_def=$< \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_hpce)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/6_gds.log 2>&1 || { tail -20 $(@D)/logs/6_gds.log; exit 1; }
+	@$(PYTHON) scripts/gds_clear_dates.py $@ >> $(@D)/logs/6_gds.log || { tail -5 $(@D)/logs/6_gds.log; exit 1; }
 
 # the pictures take the top's LEFs
 MACRO_LEFS_eco = $(MACRO_LEFS_hpce)
 
-.PHONY: eco eco-checks eco-equiv
 eco: $(ECO_BUILD)/6_final.gds $(addprefix $(ECO_BUILD)/6_final,.png _grid.png _clock.png)
 
 # The project's own checks on the ECO layout: the partition's figures are those of the release, and
@@ -93,3 +101,4 @@ $(ECO_BUILD)/equiv/pass: $(ECO_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v $(ECO_RTL
 	$(call equivalence,hpce,$(ECO_BUILD),$(ECO_RTL))
 
 eco-equiv: $(ECO_BUILD)/equiv/pass
+endif

@@ -28,8 +28,8 @@ signoff_design = $(if $(wildcard signoff/$(1).toml),$(shell $(PYTHON) -c '$(sign
 signoff_rtl = $(shell $(PYTHON) -c 'import json, os, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"] if os.path.isfile(sys.argv[1]) else []))' "$(call signoff_design,$(1))")
 
-# The top's views are those of its ECO for release 1.2. HANDOFF_TOP_SIGNOFF=hpce writes the release's.
-HANDOFF_TOP_SIGNOFF ?= hpce_eco
+# The top's views come from the sign-off named here, which an engineering change's configuration can replace.
+HANDOFF_TOP_SIGNOFF ?= hpce
 HANDOFF_TOP_BUILD ?= $(call signoff_layout,$(HANDOFF_TOP_SIGNOFF))
 handoff_signoff = $(if $(filter hpce,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
 handoff_layout = $(if $(filter hpce,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))

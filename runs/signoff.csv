@@ -15,24 +15,6 @@ hpce,setup_slack_ns,0.034668
 hpce,synth_cells,10213
 hpce,timed_endpoints,46709
 hpce,wire_length_um,452925
-hpce_eco,bench_bist_cycles,3981
-hpce_eco,bench_frame_cycles,511
-hpce_eco,bench_latency_cycles,1796
-hpce_eco,cell_area_um2,2552.46
-hpce_eco,cells_changed,209
-hpce_eco,core_area_um2,232240
-hpce_eco,die_area_um2,234369
-hpce_eco,excepted_endpoints,5350
-hpce_eco,exceptions,61
-hpce_eco,hold_slack_ns,0.010636
-hpce_eco,max_delays_ns,11.92
-hpce_eco,period_ns,0.64
-hpce_eco,power_mw,496.925
-hpce_eco,released_cells_changed,26
-hpce_eco,setup_slack_ns,0.034418
-hpce_eco,synth_cells,10426
-hpce_eco,timed_endpoints,46809
-hpce_eco,wire_length_um,458575
 hpce_partition,bench_bist_cycles,3981
 hpce_partition,bench_frame_cycles,511
 hpce_partition,bench_latency_cycles,1796

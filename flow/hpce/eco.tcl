@@ -14,8 +14,8 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # New flops join a released chain with hops under 20 um, which leaves room under the 25 um limit,
 # and at most five go to one chain, which keeps every chain within 1% of the mean. A released pin
-# weighs three new ones when new cells are spread, so that the peak's comparator stays near the
-# FIFO occupancy register that feeds it.
+# weighs three new ones when new cells are spread, so that new logic stays near the released
+# registers that feed it.
 set eco_hop_limit 20.0
 set eco_flops_per_chain 5
 set eco_anchor 3
