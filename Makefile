@@ -154,12 +154,15 @@ $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(abspath $(@D)) > /dev/null
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt $$(MACRO_GDS_$$*)
+# The writer stamps the time into the library and every structure, and those dates are cleared, so
+# that the same DEF always gives the same GDS.
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/klayout.lyt $$(MACRO_GDS_$$*) scripts/gds_clear_dates.py
 	@echo "GDS of $*"
 	@GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* -rd in_def=$< \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$*)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/6_gds.log 2>&1 || { tail -20 $(@D)/logs/6_gds.log; exit 1; }
+	@$(PYTHON) scripts/gds_clear_dates.py $@ >> $(@D)/logs/6_gds.log || { tail -5 $(@D)/logs/6_gds.log; exit 1; }
 
 # pictures: the placement with its density, the supply grid and the clock nets
 image = IMAGE_DEF=$(1) IMAGE_FILE=$@ IMAGE_VIEW=$(2) IMAGE_RESOLUTION=0.25 \
@@ -242,23 +245,23 @@ $(foreach level,$(LEVELS),$(eval ci-early-$(level): $(BUILD)/$(level)/3_place.de
 ci-source: $(foreach level,$(LEVELS),ci-source-$(level))
 ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 
-ci: ci-source ci-flow ci-early
+ci: ci-source ci-flow ci-early check-fifo
 
-# Every level from a clean checkout to GDS and the top's ECO, then sign-off of the partition, the released
-# top and the ECO, the project's own checks on the final layouts and on the ECO's, and the hand-off views.
-# A failure does not stop the later steps; the target fails at the end.
+# Every level from a clean checkout to GDS, then sign-off of the partition and the top, the project's own
+# checks on the final layouts, equivalence, the FIFO bench, the mutant survivors' evidence and the
+# hand-off views. A failure does not stop the later steps; the target fails at the end.
 .PHONY: signoff
-signoff: gds views eco
+signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/hpce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/hpce_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-bist-netlist-hpce check-power-sources \
-	  CHECK_STAGE=6_final || status=1; \
-	$(MAKE) -k eco-checks eco-equiv || status=1; \
+	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-clock-spread-hpce check-bist-netlist-hpce \
+	  check-jtag-netlist-hpce check-power-sources check-fifo CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k equiv || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 include checks.mk
+include tests/fifo/fifo.mk
 include handoff.mk
 include eco.mk

@@ -218,3 +218,14 @@ check-power-sources:
 	@mkdir -p $(CHECKS)/hpce
 	@$(PYTHON) scripts/power_sources.py --report $(POWER_SOURCES_REPORT) --out $(CHECKS)/hpce/power_sources.toml \
 	  --committed $(POWER_SOURCES)
+
+# IDCODE over JTAG on the final netlists: the bench's JTAG run reads the version from the revision cells
+JTAG_RUN := +test=jtag +seed=1
+
+check-jtag-netlist-hpce: $(CHECKS)/hpce/bist_netlist.f
+	@log=$(CHECKS)/hpce/jtag_netlist.log; \
+	  timeout $(BIST_TIMEOUT) $(call simulate,$<,$(BIST_BENCH),,$(JTAG_RUN)) > $$log 2>&1; status=$$?; \
+	  grep -h "^BENCH\|IDCODE\|ERROR\|FATAL" $$log; \
+	  if [ $$status -ne 0 ]; then echo "jtag, netlist: FAIL, simulation exit $$status"; exit 1; fi; \
+	  if ! grep -qx "BENCH PASS" $$log || grep -q "^BENCH FAIL" $$log; then echo "jtag, netlist: FAIL, no bench pass"; exit 1; fi; \
+	  echo "jtag, netlist: pass"

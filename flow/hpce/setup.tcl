@@ -54,6 +54,10 @@ set sram_pattern {g_bank\[(\d)\]\.g_half\[(\d)\]}
 set spare_radius 40.0
 set spare_design_radius 37.0
 set spare_tie_fanout 20
+# A spare flop stays where at least 8 working flops lie within 20 um once they are placed, so that the
+# chains reach it without moving flops far or breaking the hop limit.
+set spare_flop_reach 20.0
+set spare_flop_neighbours 8
 # The top's rows are long and narrow (the FIFO column, the spine, the south corridor and the east
 # column), so the reach sets the count: about 34 islands, each with one cell of every kind.
 set spare_island_rows 2

@@ -26,6 +26,10 @@ set sram_pattern {g_bank\[(\d)\]\.g_triangle\[(\d)\]}
 set spare_radius 40.0
 set spare_design_radius 37.0
 set spare_tie_fanout 20
+# A spare flop stays where at least 8 working flops lie within 20 um once they are placed, so that the
+# chains reach it without moving flops far or breaking the hop limit.
+set spare_flop_reach 20.0
+set spare_flop_neighbours 8
 # 16 islands of 48 cells come to about 1% of the partition's cells.
 set spare_island_rows 4
 set spare_mix {
@@ -52,8 +56,9 @@ set scan_restitch_after_tree 0
 set scan_clock_roots {}
 
 # timing
-# setup is repaired to this margin, in ps
-set setup_margin 0
+# Setup is repaired to a 10 ps margin. At none, the layout with the spare islands met its own timing by
+# 2.4 ps, on a lane path whose capture clock arrived 36 ps early.
+set setup_margin 10
 # The first mode is the mission mode, whose constraints the flow reads at every stage. Shift is
 # timed beside it from the clock tree on, for hold. Capture, memory test and JTAG run on the
 # mission mode's clocks and budgets and are left to sign-off, where each mode has a session of its

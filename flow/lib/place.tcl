@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 if {[info exists revision_pattern]} {
   keep_revision_cells $revision_pattern
 }
+prune_spare_flops $spare_flop_reach $spare_flop_neighbours
 
 stitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out $build_dir/reports/scan_chains.txt
 

@@ -215,3 +215,49 @@ proc keep_revision_cells {pattern} {
   }
   puts "revision: [dict size $pairs] bits, each pair placed together"
 }
+
+# A spare flop far from the working flops would pull the chains out to it: the gap rows would move
+# working flops by tens of microns, and a hop would break its limit once the tree moves them. Once
+# the working flops are placed, each spare flop with fewer than count of them within reach
+# (Manhattan) is removed, and its island goes without a flop.
+proc prune_spare_flops {reach count} {
+  set block [ord::get_db_block]
+  set working {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend working [$inst getLocation]
+    }
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set removed {}
+  foreach inst $spares {
+    lassign [$inst getLocation] x y
+    set near 0
+    foreach location $working {
+      lassign $location wx wy
+      if {abs($wx - $x) + abs($wy - $y) <= $limit} {
+        incr near
+        if {$near >= $count} {
+          break
+        }
+      }
+    }
+    if {$near < $count} {
+      lappend removed [$inst getName]
+      set tie [[$inst findITerm D] getNet]
+      $tie setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      $tie setDoNotTouch 1
+    }
+  }
+  set file [open $::build_dir/reports/spare_flops_removed.txt w]
+  puts $file [join $removed "\n"]
+  close $file
+  puts "spares: [expr {[llength $spares] - [llength $removed]}] flops kept, [llength $removed] with fewer than $count working flops within $reach um removed"
+}
