@@ -663,6 +663,147 @@ within 10 minutes. ``FIFO_RTL`` replaces the RTL files, ``FIFO_RUN`` the plusarg
 ``FIFO_OUT`` the folder. ``fifo-top-occupancy`` prints the highest occupancy of each run of the top bench and
 takes about 30 s.
 
+Spare cells
+===========
+
+The spare-cell islands of both levels and the revision cells of the top are checked in the final DEF by
+``scripts/check_spares.py``. The mix of an island is that of the specification, section Spare cells, and the
+revision cells are those of its section Revision field. The check reads the instance names, masters,
+placement and nets that the layout holds, and it holds every island to its full mix, scan flops included.
+A spare scan flop may be any drive of SDFH, because timing repair may resize it. Every other spare cell must
+keep its master.
+
+Rules
+-----
+
+* Every instance whose name starts with ``spare_`` is named ``spare_iNN_KIND_N``, sits on its kind's master
+  and is fixed. The islands are numbered from 0 without a gap, and each holds the mix exactly, with the
+  indices of each kind counting from 0.
+* Every point of the rows lies within 40 um (straight-line) of an island centre. The points are taken every
+  1 um along the middle line of each ``ROW`` of the DEF, and an island's centre is the centre of the
+  bounding box of its cells. For each kind, the largest distance from a row point to the nearest cell of
+  that kind is reported with no limit.
+* Every input of a spare gate and the D input of every spare flop is on a net driven by a tie-low cell of
+  the same island, with no other pin on that net. Every output of a spare gate or tie-high cell has no net,
+  or a net with no other pin.
+* The SE input of every spare flop traces back to the ``scan_en`` port, and its CLK to the root of a clock
+  tree, through buffers, inverters and clock gates with an even number of inversions. The root is the
+  ``clk`` port, except in the AXI box of the top, whose spare flops are on the AXI clock (the tree behind
+  ``u_clock_reset.u_clock_mux.u_mux``). The top must have at least one such flop, each within 40 um of the
+  nearest AXI register (a flop of ``u_axi_regs``). The flops of one island share one clock.
+* Every spare flop is on a scan chain. The chain file of ``check-chains-LEVEL`` gives only the length and
+  inversion of each chain, so the check traces the chains again in the same DEF with the tracer of
+  ``scripts/scan_chains.py``, and each chain of the file must be traced at the file's length.
+* At the top, the two cells of each revision bit stand within 5 um of each other (centre to centre), exactly
+  one of them drives a net with loads, and the bits read version 3. The position of each pair and the
+  distance from its midpoint to the nearest flop of ``u_tap.dr_shift`` are reported.
+
+Running
+-------
+
+``scripts/spares.mk`` holds the targets, with each level's mix, the 40 um reach and the version as
+variables::
+
+    make -f Makefile -f scripts/spares.mk check-spares-hpce_partition CHECK_STAGE=6_final
+    make -f Makefile -f scripts/spares.mk check-spares-hpce CHECK_STAGE=6_final
+    make -f Makefile -f scripts/spares.mk check-spares-bad CHECK_STAGE=6_final
+
+A level's target first traces its scan chains as ``check-chains-LEVEL`` does (the top's target traces the
+partition's too), and then reads ``CHECK_DEF_LEVEL`` with ``CHECK_LEFS_LEVEL`` and the chain file. The check
+prints a ``pass`` or ``MISS`` line with its figure for each rule, and ``note`` lines for figures without a
+limit. It exits with 1 on any miss, and with 2 when an input is missing or a line of it cannot be read. The
+partition's target takes about 12 s and the top's about 35 s, chain traces included.
+
+Results
+-------
+
+The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - islands, spare cells
+     - 16, 752
+     - 34, 353
+   * - farthest row point from an island centre
+     - 35.2 um (96,411 points on 1,581 rows)
+     - 37.0 um (219,682 points on 2,900 rows)
+   * - farthest row point from a cell of each kind
+     - 34.7 to 37.3 um
+     - 36.9 to 37.7 um, scan flops 207.3 um
+   * - tied inputs, open outputs
+     - 1,344, 592
+     - 625, 306
+   * - spare flops on ``clk``, on the AXI clock
+     - 80, 0
+     - 11, 2
+   * - spare flops on the chains
+     - 80 of 80
+     - 13 of 13
+   * - misses
+     - 0
+     - 1 (mix)
+
+The top misses its mix because 21 of its 34 islands have no scan flop. The placement step removes a spare
+flop that has too few working flops near it, and the build's list of removed flops
+(``reports/spare_flops_removed.txt``) names those 21. The miss stands as long as the check holds every island
+to its full mix. The two AXI-clocked flops are those of islands 0 and 23, at most 5.8 um from an AXI
+register, and every spare flop was kept in the partition.
+
+The revision cells of the top read version 3, with each pair 0.16 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - driving cell
+     - high cell at (um)
+     - low cell at (um)
+     - nearest ``u_tap.dr_shift`` flop
+   * - 0
+     - high
+     - (351.40, 190.75)
+     - (351.57, 190.75)
+     - 0.5 um
+   * - 1
+     - high
+     - (351.46, 190.49)
+     - (351.62, 190.49)
+     - 0.3 um
+   * - 2
+     - low
+     - (351.03, 189.94)
+     - (351.19, 189.94)
+     - 0.6 um
+   * - 3
+     - low
+     - (282.45, 188.87)
+     - (282.61, 188.87)
+     - 0.9 um
+
+Failing inputs
+--------------
+
+``check-spares-bad`` writes two altered copies of the partition's DEF to ``build/spares-check``. In
+``open_input.def`` the B input of ``spare_i03_nand2_1`` is taken off its tie net, and ``no_island.def``
+lacks the cells of island 9 and their connections. The target passes only when each copy fails the check
+with a miss of the rule that it breaks, and that rule passes on the unaltered DEF. On the partition's final
+DEF both copies fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - misses
+   * - ``open_input.def``
+     - ``spare_i03_nand2_1/B`` on no net
+   * - ``no_island.def``
+     - a row point 65.4 um from the nearest island centre, island 9 missing from the numbering, a chain that
+       ends at an undriven net, and the spare flops of that chain off the chains
+
 Not covered
 ===========
 
