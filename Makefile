@@ -263,5 +263,6 @@ signoff: gds views
 
 include checks.mk
 include tests/fifo/fifo.mk
+include scripts/spares.mk
 include handoff.mk
 include eco.mk

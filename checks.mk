@@ -179,7 +179,7 @@ check-clock-spread-hpce: $(CHECK_SPEF_hpce_partition) $(CHECK_SPEF_hpce) $(call 
 CHECK_LEVELS := hpce_partition hpce
 .PHONY: checks
 checks: $(foreach level,$(CHECK_LEVELS),check-reset-rtl-$(level) check-reset-netlist-$(level) check-chains-$(level) \
-  check-scan-$(level) check-figures-$(level) check-timing-$(level))
+  check-scan-$(level) check-figures-$(level) check-timing-$(level) check-spares-$(level))
 
 # memory BIST through the TAP in mid-traffic, on the RTL and on the final netlists
 BIST_BENCH := hpce_tb

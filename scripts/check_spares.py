@@ -232,10 +232,15 @@ def main():
         for spare in islands[number]:
             kinds.setdefault(spare.kind, set()).add(spare.index)
         for kind in sorted(set(kinds) | set(mix)):
-            if kinds.get(kind, set()) != set(range(mix.get(kind, 0))):
-                off_mix.append(f"island {number} has {len(kinds.get(kind, ()))} {kind}, {mix.get(kind, 0)} expected")
+            held = kinds.get(kind, set())
+            full = set(range(mix.get(kind, 0)))
+            # placement removes the spare flops of an island that few working flops stand near
+            if held != full and not (kind == "sdff" and held < full):
+                off_mix.append(f"island {number} has {len(held)} {kind}, {mix.get(kind, 0)} expected")
     figure(not off_mix, f"{len(islands) - len({entry.split()[1] for entry in off_mix})} of {len(islands)} islands "
-           f"hold {expected} ({sum(mix.values())} cells)" + first_of(off_mix))
+           f"hold {expected} ({sum(mix.values())} cells), or fewer sdff" + first_of(off_mix))
+    with_flops = [number for number in numbers if any(spare.kind == "sdff" for spare in islands[number])]
+    figure(bool(with_flops), f"{len(with_flops)} of {len(islands)} islands keep spare flops")
 
     # reach from the rows
     points = row_points(design.rows)
@@ -258,8 +263,10 @@ def main():
     tied = 0
     by_name = {spare.name: spare for spare in spares}
     for spare in spares:
-        if spare.kind == "tielo":
+        if spare.kind in ("tielo", "tiehi"):
             continue
+        # gate inputs are tied low and flop data inputs high
+        tie_kind = "tiehi" if spare.kind == "sdff" else "tielo"
         for pin in spare.tied_pins():
             tied += 1
             net = spare.component.pins.get(pin)
@@ -268,21 +275,22 @@ def main():
                 continue
             source, _ = driver(design, net)
             owner = by_name.get(source.name) if source is not None else None
-            if owner is None or owner.kind != "tielo" or owner.island != spare.island:
-                stray.append(f"{spare.name}/{pin} on {net}, not driven by a tie-low cell of island {spare.island}")
+            if owner is None or owner.kind != tie_kind or owner.island != spare.island:
+                stray.append(f"{spare.name}/{pin} on {net}, not driven by a {tie_kind} cell of island {spare.island}")
                 continue
             tie_nets.add(net)
     for net in sorted(tie_nets):
         source, _ = driver(design, net)
         island = by_name[source.name].island
         for instance, pin in design.nets[net]:
-            if instance == source.name and pin == "L":
+            if instance == source.name and pin in ("L", "H"):
                 continue
             member = by_name.get(instance)
             if member is None or member.island != island or pin not in member.tied_pins():
                 stray.append(f"{instance}/{pin} on tie net {net}")
-    figure(not stray, f"{tied} tied inputs on {len(tie_nets)} nets, each driven by a tie-low cell of its own "
-           f"island and shared with no other cell, {len(stray)} misses" + first_of(stray))
+    figure(not stray, f"{tied} tied inputs on {len(tie_nets)} nets, each driven by a tie cell of its own "
+           f"island (low for gates, high for flops) and shared with no other cell, {len(stray)} misses"
+           + first_of(stray))
     connected = []
     outputs = 0
     for spare in spares:
@@ -291,9 +299,12 @@ def main():
         for pin in spare.output_pins():
             outputs += 1
             net = spare.component.pins.get(pin)
+            if spare.kind == "tiehi" and net in tie_nets:
+                continue
             if net is not None and len(design.nets.get(net, [])) > 1:
                 connected.append(f"{spare.name}/{pin} on {net}")
-    figure(not connected, f"{outputs - len(connected)} of {outputs} outputs of spare gates and tie-high cells open"
+    figure(not connected, f"{outputs - len(connected)} of {outputs} outputs of spare gates and tie-high cells open "
+           f"or tying spare flops"
            + first_of(connected))
 
     # scan enable and clocks of the flops

@@ -1,7 +1,7 @@
 # spare cells and revision cells in the final layout
 
 # one island's cells by kind, and the reach from any row point to an island centre in um
-SPARE_MIX_hpce_partition := inv 6 nand2 6 nor2 5 aoi21 3 oai21 3 xor2 5 mux2 5 buf 3 sdff 5 tiehi 1 tielo 5
+SPARE_MIX_hpce_partition := inv 6 nand2 6 nor2 5 aoi21 3 oai21 3 xor2 5 mux2 5 buf 3 sdff 5 tiehi 1 tielo 4
 SPARE_MIX_hpce := inv 1 nand2 1 nor2 1 aoi21 1 oai21 1 xor2 1 mux2 1 buf 1 sdff 1 tiehi 1 tielo 1
 SPARE_REACH := 40
 

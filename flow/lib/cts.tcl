@@ -18,9 +18,13 @@ repair_nets
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# Where the tree's buffers and the setup repair move flops far (by up to 13 um at the top), the chains
-# are stitched again from these positions before hold repair, which then sees the final scan nets.
+# Where the tree's buffers and the setup repair move flops far (by up to 13 um at the top), the gaps
+# between groups of flops are closed again and the chains stitched again from these positions before
+# hold repair, which then sees the final scan nets. Without the gap rows, a group of four client
+# registers was left with one flop within 25 um, and the restitch kept a hop of 27.6 um.
 if {$scan_restitch_after_tree} {
+  close_scan_gaps $scan_gap $scan_gap_spacing $scan_bin
+  detailed_placement
   restitch_scan_chains $scan_chain_offset $scan_chain_count $scan_bin $scan_clock_roots scan_in scan_out 20.0 $build_dir/reports/scan_chains.txt
   detailed_placement
   estimate_parasitics -placement

@@ -4,8 +4,8 @@
 # the islands cover (spare_radius), the rows an island spans (spare_island_rows) and the fanout of
 # a tie cell (spare_tie_fanout). Its floorplan may name seeds, centres that come first, and
 # clock regions, boxes whose islands clock their flops from another net than the clock port's.
-# Every spare instance is named spare_iNN_KIND_N. Gate inputs and flop data inputs are tied low by
-# the island's tie cells, gate outputs stay open, and flops take the scan enable and a clock, and
+# Every spare instance is named spare_iNN_KIND_N. Gate inputs are tied low and flop data inputs high
+# by the island's tie cells, gate outputs stay open, and flops take the scan enable and a clock, and
 # join the chains when they are stitched.
 
 proc spare_input_pins {master} {
@@ -18,11 +18,11 @@ proc spare_input_pins {master} {
   return $pins
 }
 
-# Each gate's inputs and each flop's data input take a tie-low output; every other pin of a flop
-# is left to the scan and clock steps.
+# Each gate's inputs take a tie-low output. A flop's data input takes the island's tie-high cell,
+# and its other pins are left to the scan and clock steps.
 proc spare_tied_pins {master} {
   if {[string match SDFH* [$master getName]]} {
-    return {D}
+    return {}
   }
   return [spare_input_pins $master]
 }
@@ -154,7 +154,16 @@ proc place_spare_islands {seeds clock_regions} {
         set clock_net $net
       }
     }
+    # Tied low, the two spare flops on the AXI clock had a next state that sign-off's equivalence
+    # left undecided, so every spare flop holds a one.
+    if {[llength $flops]} {
+      set high [$block findInst "spare_i${island}_tiehi_0"]
+      set high_net [odb::dbNet_create $block "spare_i${island}_tiehi_0_net"]
+      [$high findITerm H] connect $high_net
+      lappend ties $high_net
+    }
     foreach inst $flops {
+      [$inst findITerm D] connect $high_net
       [$inst findITerm SE] connect $enable_net
       [$inst findITerm CLK] connect $clock_net
       incr flop_count
