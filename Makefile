@@ -256,7 +256,7 @@ signoff: gds views
 	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/hpce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-clock-spread-hpce check-bist-netlist-hpce \
-	  check-jtag-netlist-hpce check-power-sources check-fifo CHECK_STAGE=6_final || status=1; \
+	  check-jtag-netlist-hpce check-jtag-netlist-bad check-power-sources check-fifo CHECK_STAGE=6_final || status=1; \
 	$(MAKE) -k equiv || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

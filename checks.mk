@@ -229,3 +229,26 @@ check-jtag-netlist-hpce: $(CHECKS)/hpce/bist_netlist.f
 	  if [ $$status -ne 0 ]; then echo "jtag, netlist: FAIL, simulation exit $$status"; exit 1; fi; \
 	  if ! grep -qx "BENCH PASS" $$log || grep -q "^BENCH FAIL" $$log; then echo "jtag, netlist: FAIL, no bench pass"; exit 1; fi; \
 	  echo "jtag, netlist: pass"
+
+# The same run on a copy of the top's netlist in which revision bit 2 is moved to its tie-high cell, as
+# a metal-only change would move it, must read version 7 and fail.
+JTAG_BAD := $(CHECKS)/hpce/jtag_bad
+
+$(JTAG_BAD)/hpce_version7.v: $(BUILD)/hpce/6_final.v
+	@mkdir -p $(@D)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  high = re.search(r"u_bit2_high  \(\.H\((\w+)\)\);", text); low = re.search(r"u_bit2_low  \(\.L\((\w+)\)\);", text); \
+	  assert high and low, "revision bit 2 not found"; \
+	  text = text.replace(high.group(0), f"u_bit2_high  (.H({low.group(1)}));").replace(low.group(0), f"u_bit2_low  (.L({high.group(1)}));"); \
+	  open(sys.argv[2], "w").write(text)' $< $@
+
+$(JTAG_BAD)/jtag.f: $(VT_MODELS) $(PHYSICAL_MODELS) $(JTAG_BAD)/hpce_version7.v FORCE
+	@$(call file_list,$(STDCELL_MODELS) $(VT_MODELS) $(PHYSICAL_MODELS) $(SRAM_MODEL) $(BUILD)/hpce_partition/6_final.v \
+	  $(JTAG_BAD)/hpce_version7.v $(BIST_BENCH_FILES))
+
+check-jtag-netlist-bad: $(JTAG_BAD)/jtag.f
+	@log=$(JTAG_BAD)/jtag.log; \
+	  timeout $(BIST_TIMEOUT) $(call simulate,$<,$(BIST_BENCH),,$(JTAG_RUN)) > $$log 2>&1; \
+	  grep -h "^BENCH\|^IDCODE" $$log | sort -u; \
+	  if grep -q "^IDCODE 74850001" $$log && grep -q "^BENCH FAIL" $$log; then \
+	    echo "jtag, version 7 netlist: fails as it must"; else echo "jtag, version 7 netlist: MISS, not failed on version 7"; exit 1; fi

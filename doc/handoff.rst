@@ -7,11 +7,10 @@ four placed copies of the hardened partition, and the partition ``hpce_partition
 build results and are not committed. ``make handoff`` writes them from the layouts that sign-off judged,
 that is the files named in each level's sign-off configuration, together with the report of that run.
 
-In release 1.2 the top is an ECO of the released routed top, which adds FIFO_PEAK at 0x030 and sets the IDCODE
-version to 2 (Zafran-HPCE interface, section Registers). Its views come from the ECO's build
-(``build/eco/hpce``) and are judged by ``signoff/hpce_eco.toml``, whose run is ``build/signoff/hpce_eco``. The
-partition is unchanged, so its views are those of the release build (``build/hpce_partition``), judged by
-its own run ``build/signoff/hpce_partition``.
+In release 2.0 both levels come from the release build: the top from ``build/hpce``, judged by
+``signoff/hpce.toml`` in the run ``build/signoff/hpce``, and the partition from ``build/hpce_partition``,
+judged by its own run ``build/signoff/hpce_partition``. An engineering change on the released top has a
+sign-off configuration of its own, which ``HANDOFF_TOP_SIGNOFF`` then names.
 
 Views
 =====
@@ -73,10 +72,10 @@ Making the views
      - ``build/handoff``
      - output folder, replaced as a whole on success
    * - ``HANDOFF_TOP_SIGNOFF``
-     - ``hpce_eco``
+     - ``hpce``
      - sign-off configuration that judges the top, in ``signoff/``
    * - ``HANDOFF_TOP_BUILD``
-     - ``build/eco/hpce``
+     - ``build/hpce``
      - folder of the top's final layout, by default the folder of the DEF that the configuration names
    * - ``HANDOFF_INTERFACE``
      - ``doc/interface.rst``
@@ -103,7 +102,7 @@ no report or a file does not match it, unless ``HANDOFF_PRELIMINARY`` is 1. The 
 hand-off in place. The logs of the layout sessions are kept in ``HANDOFF.logs``. A run on both levels takes
 about two minutes.
 
-Until the ECO's whole sign-off run has left ``build/signoff/hpce_eco/report.json``, the top's views can go
+Until the top's whole sign-off run has left ``build/signoff/hpce/report.json``, the top's views can go
 out only with ``HANDOFF_PRELIMINARY=1``. The manifest then gives ``signoff hpce none``, and the top's
 parasitics are the flow's single extraction.
 
@@ -126,17 +125,6 @@ register clock pin that lies nearest the mean arrival across the corners as its 
 written file must then read back, in a session without parasitics, into the same file, or the target
 fails. Times are in ps and capacitances in fF, as in the kit's Liberty. The written file holds no comments.
 The reasons for the exceptions are given beside them in the constraints of the repository.
-
-Release views
--------------
-
-The views of the release top are written from ``build/hpce`` and its run ``build/signoff/hpce`` with::
-
-   make handoff HANDOFF_TOP_SIGNOFF=hpce HANDOFF_INTERFACE=FILE
-
-The interface document describes release 1.2, so the release's register map must be compared with the
-interface of a commit before release 1.2, given as ``FILE``. With the current document the target fails on
-the IDCODE and on FIFO_PEAK.
 
 Scan chain description
 ======================
@@ -185,8 +173,9 @@ Register map
 ============
 
 The map is generated from the RTL of the TAP, the BIST controller, the AXI register file and the top, taken
-from the design file of the top's sign-off configuration. For release 1.2 this is the patched copy in
-``build/eco/source/rtl/top``. The map is compared with the Zafran-HPCE interface, sections TAP, BIST run and
+from the design file of the top's sign-off configuration (``rtl/top`` for release 2.0). The IDCODE is
+taken from the TAP's part number and manufacturer parameters and from the VERSION parameter that selects
+the revision cells. The map is compared with the Zafran-HPCE interface, sections TAP, BIST run and
 Registers. The facts that both give must agree: instruction codes and data register lengths, the IDCODE and
 its fields, the instruction register's length and capture value, the BIST register's fields, the BIST
 controller's cycle counts, the numbering of the fail bits, and the offset, name, access, value and named

@@ -299,6 +299,23 @@ The TAP drives ``tdo`` low outside the Shift states instead of releasing it, and
 edge of ``tck``, so ``tdo`` cannot share a wire with the outputs of other TAPs. The IDCODE's manufacturer
 field reads 0 in the hardened block.
 
+Metal-only changes
+==================
+
+The IDCODE version of release 2.0 is 3 (0x34850001). Its four bits come from revision cells at the top, a
+tie-high and a tie-low cell for each bit B, ``u_tap.u_revision.u_bitB_high`` (TIEHIx1) and
+``u_tap.u_revision.u_bitB_low`` (TIELOx1), which stand side by side next to the TAP's data register. Bits 0
+and 1 are on their tie-high cells and bits 2 and 3 on their tie-low cells, and the unused cell of each pair
+has its output open. A later revision of the metal layers sets the version by moving a bit's net to the
+other cell of its pair.
+
+Both levels carry spare cells for such revisions, in islands named ``spare_iNN_*`` that are fixed in the
+rows: 16 islands of 46 cells in each partition and 34 islands at the top, so that any point of a level's
+rows lies within 40 um of one (specification, section Spare cells). Spare gate inputs are tied low, spare
+flop data inputs high, and gate outputs are open. Spare flops are on the scan chains and clock trees of
+their level. Chip-level steps must keep these cells, their tie nets and the revision cells as they are,
+and must not remove them as unloaded logic.
+
 Figures
 =======
 

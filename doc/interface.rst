@@ -297,8 +297,8 @@ domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
 SRAM n is triangle t, bank k of partition p for n = 8p + 4t + k. SRAM 32 + 2b + h of the client FIFO is bank b,
 half h (h = 0 holds bits 127 to 0).
 
-FIFO_PEAK and IDCODE version 2 are new in release 1.2. In earlier releases offset 0x030 is unmapped and the
-IDCODE reads 0x14850001.
+FIFO_PEAK is new in release 1.2. In earlier releases offset 0x030 is unmapped. The IDCODE version is 1 in
+releases 1.0 and 1.1, 2 in release 1.2 and 3 in release 2.0.
 
 Writes honour ``wstrb``. A read or write of an unmapped offset, and a write to a read-only register, give
 SLVERR and have no effect (a read returns 0). The read and write channels are independent, and the write
@@ -357,7 +357,7 @@ The instruction register is 4 bits and captures 0b0001.
      - data register
    * - IDCODE
      - 0b0001, the default after reset
-     - 32 bits, 0x24850001
+     - 32 bits, 0x34850001
    * - BIST
      - 0b1000
      - 40 bits
@@ -368,7 +368,11 @@ The instruction register is 4 bits and captures 0b0001.
      - 0b1111 and every unused code
      - 1 bit, captures 0
 
-The IDCODE holds version 2, part number 0x4850 and a manufacturer field of 0 that is set at chip integration.
+The IDCODE holds version 3, part number 0x4850 and a manufacturer field of 0 that is set at chip integration.
+The four version bits come from revision cells, a tie-high and a tie-low cell for each bit
+(``u_tap.u_revision.u_bitB_high`` and ``u_tap.u_revision.u_bitB_low``, B = 0 to 3), and each bit's net
+(``u_tap.version[B]`` in the RTL) is on one of them: bits 0 and 1 on their tie-high cells and bits 2 and 3
+on their tie-low cells. A metal-only change can set another version by moving these four connections.
 Data registers shift least significant bit first. Instruction and data registers update on the rising edge of
 ``tck`` that leaves Update-IR or Update-DR. ``tdo`` is 0 outside the Shift states.
 

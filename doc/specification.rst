@@ -274,6 +274,10 @@ even occupancy. The write wins and the read waits one cycle, which makes the occ
 sustains one beat a cycle in and out. Entry e is at address e / 2 of bank e mod 2, and each bank is two SRAMs
 side by side (bits 127 to 0 and 255 to 128).
 
+FIFO_PEAK is a 10-bit register in the counters beside the FIFO's occupancy register. It holds the highest
+occupancy since the last reset or clear, is cleared with the counters and is read through the AXI
+read-data multiplexer (interface, section FIFO_PEAK).
+
 Distributor and output sequencer
 --------------------------------
 
@@ -443,8 +447,9 @@ The chains are stitched two or three times. The first stitch follows the global 
 the scan nets. Once the flops are legal, every edge of their minimum spanning tree that is longer than 10 um
 (a gap between two groups of flops) is closed by a row of the nearest flops, moved into it 7 um apart: any
 order crosses such a gap out and back, so the row carries two lanes. The chains are then stitched again. At the top
-they are stitched a third time after the clock tree and its setup repair, which move flops there by up to
-13 um, so that hold repair sees the final scan nets; the partition's flops move little after placement. Each stitch orders all scan flops of the level together along their minimum
+the gaps are closed again and the chains stitched a third time after the clock tree and its setup repair,
+which move flops there by up to 13 um, so that hold repair sees the final scan nets; the partition's flops
+move little after placement. Each stitch orders all scan flops of the level together along their minimum
 spanning tree: a depth-first walk emits a flop on the way down at even depth and on the way back at odd depth,
 so that two flops one after the other are at most three tree edges apart, and or-opt moves (a run of one to
 three flops moved between two neighbours) and 2-opt moves (a stretch reversed) then shorten the order without
@@ -593,14 +598,120 @@ Sign-off's static IR check on the R19 layout, with the sources over each bump's 
 derived 6.0 mV and the 12.0 mV limit.
 
 
+Spare cells
+-----------
+
+Each level carries islands of spare cells for fixes in the metal layers alone. The islands are placed and
+fixed with the floorplan, before any logic, so that every point of a level's standard-cell rows lies within
+40 um of an island's centre, at the top too (the FIFO column, the spine, the south corridor and the east
+column). The floorplan aims at 37 um, which leaves 3 um for an island's own extent. Each block of rows (rows
+of equal ends stacked one above the other) gets the smallest regular grid of islands that reaches its
+corners, and islands whose rows the others already reach are dropped. This gives 16 islands in a partition
+and 34 at the top, one of them at the middle of the AXI box.
+
+The mix follows what a fix in this design needs. Its logic is parity (XOR2 is a seventh of a partition's
+cells), selection between words (AO32 and OR2), and control in a few gates, so an island holds inverters,
+NAND2 and NOR2 for any small function, AOI21 and OAI21 for a gated term in one cell, XOR2 for a parity term,
+AO22 as a 2:1 mux (the kit has no mux cell, and an island inverter makes the inverted select), a BUFx4 that
+drives 100 um of wire, a scan flop for a missing register or pipeline stage, and a tie-high cell for a
+constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - partition island
+     - top island
+   * - inverter
+     - INVx2
+     - 6
+     - 1
+   * - NAND2
+     - NAND2x1
+     - 6
+     - 1
+   * - NOR2
+     - NOR2x1
+     - 5
+     - 1
+   * - AOI21
+     - AOI21x1
+     - 3
+     - 1
+   * - OAI21
+     - OAI21x1
+     - 3
+     - 1
+   * - XOR2
+     - XOR2x1
+     - 5
+     - 1
+   * - 2:1 mux
+     - AO22x1
+     - 5
+     - 1
+   * - buffer
+     - BUFx4
+     - 3
+     - 1
+   * - scan flop
+     - SDFHx1
+     - 5
+     - 1
+   * - tie-high
+     - TIEHIx1
+     - 1
+     - 1
+   * - tie-low
+     - TIELOx1
+     - 4
+     - 1
+
+All cells are RVT. A partition's 16 islands of 46 cells make 736 spare cells, about 1% of its 75,000 cells.
+At the top the 40 um reach over long, narrow rows sets the count instead: 34 islands with one cell of each
+kind make about 2% of its 17,300 cells, because an island smaller than one of each kind would leave some
+kinds out of reach.
+
+Every gate input is tied to a tie-low cell of its island, at most 20 pins a tie cell, and every gate output
+is left open, so spare gates never switch. A spare flop's data input is tied to the island's tie-high cell.
+Tied low, the two spare flops on the AXI clock had a next state that sign-off's equivalence check left
+undecided, and tied high they are proved. Spare instances are named
+``spare_iNN_KIND_N`` (island, kind, index), so that a later frozen table can name them as ``spare*``. Spare
+gates, their tie cells and their tie nets are marked do-not-touch, so that no repair sizes, buffers or
+removes them.
+
+A spare flop takes ``scan_en`` and a clock, and joins the chains when they are stitched, like any other
+flop, so that a fix that uses one keeps full scan. It is clocked from the nearest leaf of its domain: the
+islands whose centre lies in the AXI box, where the AXI registers sit, clock their flops on ``axi_clk``,
+and every other island on ``clk``. Once the logic is placed, a spare flop with fewer than 8 working flops
+within 20 um (Manhattan) is removed, and its island goes without a flop. Standing apart it would pull the
+chains out to it: the rows that close gaps in the chain order moved 285 working flops, some by 200 um, on
+the first build, and the clock tree's moves then left hops over 25 um. In a partition flops lie everywhere
+and every spare flop stays. At the top the south corridor, the outer ends of the strips and parts of the
+spine hold no flops, and 14 of the 34 islands keep theirs, two of them on ``axi_clk``.
+
+Revision field
+--------------
+
+The IDCODE version (bits 31 to 28) comes from revision cells in the TAP (``hpce_revision``). Each bit has a
+tie-high and a tie-low kit cell, ``u_tap.u_revision.u_bitB_high`` and ``u_tap.u_revision.u_bitB_low``, and
+its net is the output of one of them while the other's output is open. Synthesis keeps all eight cells by
+name. After global placement each bit's unused cell is moved beside the used one, and both are marked
+do-not-touch with their nets, so that the pair stands together next to the capture logic of the TAP's data
+register. A metal-only change then sets the version by moving each bit's connection to the other cell of its
+pair. Release 2.0 reads version 3 (0x34850001): bits 0 and 1 on their tie-high cells, bits 2 and 3 on their
+tie-low cells.
+
 Engineering changes
 -------------------
 
 A change after release is made on the released top's routed database, so that the partitions, their views
 and every released cell that the change does not need stay as they were. The committed RTL and bench remain
-those of the release, and ``make`` rebuilds the released databases unchanged. The change is a pair of patches
-under ``eco/``, which the build applies to a copy of the sources, and a flow script of the level
-(``flow/hpce/eco.tcl``) on the steps that any level's change shares (``flow/lib/eco.tcl``).
+those of the release, and ``make`` rebuilds the released databases unchanged. The change is a folder under
+``eco/`` with patches to the RTL and the bench, named by ``ECO_CHANGE``, which the build applies to a copy of
+the sources, and a flow script of the level (``flow/hpce/eco.tcl``) on the steps that any level's change
+shares (``flow/lib/eco.tcl``).
 
 The patched RTL is synthesized with the release's script and settings. The release's scan chains, lockup
 latches included, and the sizes of the cells that keep their names are copied onto the new netlist by name, so
@@ -612,12 +723,13 @@ own clock branch and join the nearest chains, at most five to a chain and with h
 every chain within 1% of the mean and the 25 um hop limit. Repairs may size and buffer the new cells and
 buffer the released nets that reach them; every other released cell and net is held, because estimates from
 global routes read released paths up to 60 ps worse than extraction. The changed nets are routed again,
-repaired on extracted wires, filled, and written with their parasitics.
+repaired on extracted wires, filled, and written with their parasitics. The change has a sign-off
+configuration of its own that includes the top's locked limits and freezes the pins, their order, the
+outline, the placement and the clock tree against the released database, with the change's new flops and
+removed cells as its only exceptions.
 
-The change's own sign-off configuration (``signoff/hpce_eco.toml``) includes the top's locked limits and
-freezes the pins, their order, the outline, the placement and the clock tree against the released database.
-The new flops, as new sinks of the tree, and the cells that the update removed are its only exceptions.
-
-Release 1.2 adds FIFO_PEAK (interface, section FIFO_PEAK) and IDCODE version 2 in this way. FIFO_PEAK is a
-10-bit register in the counters beside the client FIFO's occupancy register, cleared with the counters and
-read through the AXI read-data multiplexer.
+Release 1.2 added FIFO_PEAK (interface, section FIFO_PEAK) and IDCODE version 2 in this way, as ECO 1 on
+release 1.1's top. It needed 183 new cells and removed 26 on new base layers. Release 2.0 is a full-mask
+release: the change is part of the RTL, and the islands of spare cells and the revision field (sections
+Spare cells and Revision field) let the next change be made in the metal layers alone, with spare gates
+wired in place of new cells and the spare cells named in the frozen table's exceptions.

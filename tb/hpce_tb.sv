@@ -818,6 +818,7 @@ module hpce_tb;
     logic [63:0] captured;
 
     tap_dr_scan(32, 64'h0, captured);
+    $display("IDCODE %08h", captured[31:0]);
     if (captured[31:0] !== IDCODE_VALUE) begin
       fail($sformatf("IDCODE reads %h, expected %h", captured[31:0], IDCODE_VALUE));
     end

@@ -189,7 +189,14 @@ def read_tap(path):
 
     used = {value for _, value in instructions.values()}
     bypass_codes = [code for code in range(2 ** ir_length) if code not in used]
-    idcode = values["IDCODE"]
+    # the version comes from the revision cells, chosen by the VERSION parameter
+    if "IDCODE" in values:
+        idcode = values["IDCODE"]
+    else:
+        need(re.search(r"assign\s+idcode\s*=\s*\{\s*version\s*,\s*PART_NUMBER\s*,\s*MANUFACTURER\s*,\s*1'b1\s*\}\s*;",
+                       text), "the IDCODE's fields")
+        need(re.search(r"\.VERSION\s*\(\s*VERSION\s*\)", text), "the revision cells' version")
+        idcode = (values["VERSION"] << 28) | (values["PART_NUMBER"] << 12) | (values["MANUFACTURER"] << 1) | 1
     return {
         "ir_length": ir_length, "ir_capture": capture, "ir_reset": reset, "instructions": instructions,
         "bypass_codes": bypass_codes, "lengths": lengths, "registers": registers, "idcode": idcode,
