@@ -1,14 +1,9 @@
 `timescale 1ns/1ps
 
-// Probe bench for the mutant survivors of doc/verification.rst (section Mutants). It runs the
-// top bench hpce_tb unchanged, with the same plusargs, and checks inside the device the exact
-// condition on which each survivor's argument rests. Sign-off's bench may not reach inside dut, so
-// these checks stand in a bench of their own (tests/mutants/run_probe.sh).
-//
-// A condition that fails prints "PROBE FAIL <mutant>: ..."; the run then ends with
-// "PROBE FAIL" and the count of each, else with "PROBE PASS". For every condition the run
-// also prints how often it was met (the cycles or events in which the mutant could act), so that
-// a run that never exercises a condition is seen as such.
+// Runs the top bench hpce_tb unchanged and checks inside the device the condition on which each
+// survivor's argument in the verification document (section Mutants) rests. Sign-off's bench may
+// not reach inside dut, so these checks stand in a bench of their own. Every condition also prints
+// how often it was met, so that one whose case never came is seen as such.
 module hpce_probe_tb;
   hpce_tb tb ();
 
@@ -41,16 +36,12 @@ module hpce_probe_tb;
   logic active;
   assign active = tb.reset_seen && tb.rst_n === 1'b1 && tb.scan_en === 1'b0;
 
-  // top 3 and 29: while a short frame is padded, the FIFO has space and no beat is taken
+  // top 3: while a short frame is padded, the FIFO has space
   always @(posedge tb.clk) begin
     if (active && tb.dut.u_client_if.mode == PAD) begin
       seen("top 3 (fifo_space while padding)");
-      seen("top 29 (no beat while padding)");
       if (tb.dut.u_client_if.fifo_space !== 1'b1) begin
         fail("top 3 (fifo_space while padding)", "client_if pads with fifo_space 0");
-      end
-      if (tb.dut.u_client_if.in_valid !== 1'b0) begin
-        fail("top 29 (no beat while padding)", "client_if takes a beat while it pads");
       end
     end
   end

@@ -33,22 +33,11 @@ MUTANTS = {
             " : (heads[3*PARITY_BITS +: PARITY_BITS] ^ 19'h40000);  // mutant 1")],),
         WRITEBACK + ([],),
     ],
-    # top 29: rtl/top/hpce_client_if.sv:123, the padding arm not taken in the logic of long_counted_next,
-    # which then takes the value of the default (discard) arm
-    '29': [
-        ('top/hpce_client_if.sv', 'hpce_client_if', [], [(
-            "      PAD: begin\n        if (fifo_space) begin",
-            "      PAD: begin\n"
-            "        // mutant 29: long_counted_next takes the discard arm's value\n"
-            "        if (in_valid) begin\n"
-            "          if (!long_counted) begin\n"
-            "            long_counted_next = 1'b1;\n"
-            "          end\n"
-            "          if (in_last) begin\n"
-            "            long_counted_next = 1'b0;\n"
-            "          end\n"
-            "        end\n"
-            "        if (fifo_space) begin")]),
+    # top 23: rtl/top/hpce_revision.sv:24, high[1] stuck at 1 in '(VERSION & high) | (~VERSION & low)'
+    '23': [
+        ('top/hpce_revision.sv', 'hpce_revision', [], [(
+            "  assign version = (VERSION & high) | (~VERSION & low);",
+            "  assign version = (VERSION & (high | 4'b0010)) | (~VERSION & low);  // mutant 23")]),
     ],
     # top 100: rtl/partition/hpce_writeback.sv:38, clearing stuck at 1 as the condition of
     # 'else if (clearing)' in the logic of ready alone

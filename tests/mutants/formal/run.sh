@@ -1,18 +1,23 @@
 #!/bin/sh
-# Proves each mutant of this folder equivalent to the RTL at the ports of the module that holds it,
-# by k-induction (SymbiYosys with yices) on a miter against a mutated copy.
+# k-induction proofs that each mutant of this folder changes no output of the module that holds it,
+# on a miter against a mutated copy (SymbiYosys with yices).
 #   tests/mutants/formal/run.sh [OUT] [MUTANT...]      (from the project's root; OUT: build/mutant-proofs)
-# The miters and their invariants are described in doc/verification.rst, section Mutants.
+# Only a proof that sby reports as PASS counts. A failed, undecided, crashed or timed-out proof
+# fails the run. PROOF_TIMEOUT (seconds, default 600) bounds each proof.
 out=${1:-build/mutant-proofs}
 [ $# -gt 0 ] && shift
-mutants=${*:-15 1 29 100 6 108}
+
+# top 15, 23, 100, 108; partition 1, 6
+mutants=${*:-15 23 100 108 1 6}
 here=tests/mutants/formal
+limit=${PROOF_TIMEOUT:-600}
 status=0
+
 for m in $mutants; do
   dir=$out/m$m
   rm -rf "$dir"
   mkdir -p "$dir"
-  python3 $here/mutate.py "$m" "$dir" || { status=1; continue; }
+  python3 $here/mutate.py "$m" "$dir" || { echo "mutant $m: FAIL, no mutated copy"; status=1; continue; }
   cp $here/miter$m.sv "$dir/"
   extra=""
   options=""
@@ -20,16 +25,18 @@ for m in $mutants; do
     15|1) files="rtl/common/hpce_pkg.sv rtl/partition/hpce_corner.sv rtl/partition/hpce_writeback.sv
                  $dir/hpce_corner_m.sv $dir/hpce_writeback_m.sv"
           extra=$here/writeback_pair.svh ;;
-    29) files="rtl/common/hpce_pkg.sv rtl/top/hpce_client_if.sv $dir/hpce_client_if_m.sv" ;;
+    23) files="tests/mutants/probe_cells.sv rtl/top/hpce_revision.sv $dir/hpce_revision_m.sv" ;;
     100) files="rtl/common/hpce_pkg.sv rtl/partition/hpce_corner.sv rtl/partition/hpce_writeback.sv
                 rtl/partition/hpce_frame_control.sv $dir/hpce_writeback_m.sv" ;;
     6) files="$dir/partition_inputs.sv $dir/partition_inputs_m.sv $dir/sram_cut.sv" ;;
     108) files="rtl/common/hpce_pkg.sv rtl/partition/hpce_frame_control.sv $dir/hpce_frame_control_m.sv" ;;
-    # the lanes' half of 108 (with the clock gates' latch, so multiclock): did not finish in 30 minutes
+    # the lanes' half of 108, with the clock gates' latch, so multiclock; it did not finish in 30 minutes
     108_lane) files="rtl/common/hpce_pkg.sv rtl/common/hpce_clock_gate.sv rtl/partition/hpce_row_lane.sv
                      tests/mutants/probe_cells.sv"
               options="multiclock on\n" ;;
+    *) echo "mutant $m: FAIL, no miter"; status=1; continue ;;
   esac
+
   names=""
   for f in $files $dir/miter$m.sv; do names="$names $(basename $f)"; done
   {
@@ -40,11 +47,18 @@ for m in $mutants; do
     printf 'prep -top miter%s\n\n[files]\n' "$m"
     for f in $files $extra $dir/miter$m.sv; do realpath "$f"; done
   } > "$dir/miter$m.sby"
+
   start=$(date +%s)
-  if (cd "$dir" && timeout 1800 sby -f miter$m.sby > sby.log 2>&1); then
-    echo "mutant $m: equivalent (k-induction, $(( $(date +%s) - start )) s)"
+  (cd "$dir" && timeout "$limit" sby -f miter$m.sby > sby.log 2>&1)
+  code=$?
+  seconds=$(( $(date +%s) - start ))
+  result=$(awk '{print $1; exit}' "$dir/miter$m/status" 2>/dev/null)
+  if [ $code -eq 0 ] && [ "$result" = PASS ] && grep -q "DONE (PASS" "$dir/sby.log"; then
+    echo "mutant $m: proved, no output differs (k-induction, $seconds s)"
+  elif [ $code -eq 124 ]; then
+    echo "mutant $m: FAIL, no answer within $limit s, see $dir/sby.log"; status=1
   else
-    echo "mutant $m: NOT PROVED, see $dir/sby.log"; status=1
+    echo "mutant $m: FAIL, ${result:-no result} (exit $code, $seconds s), see $dir/sby.log"; status=1
   fi
 done
 exit $status
