@@ -248,21 +248,22 @@ ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 ci: ci-source ci-flow ci-early check-fifo
 
 # Every level from a clean checkout to GDS, then sign-off of the partition and the top, the project's own
-# checks on the final layouts, equivalence, the FIFO bench, the mutant survivors' evidence and the
-# hand-off views. A failure does not stop the later steps; the target fails at the end.
+# checks on the final layouts, equivalence, the FIFO bench, the evidence for the survivors of sign-off's
+# mutant runs and the hand-off views. A failure does not stop the later steps; the target fails at the end.
 .PHONY: signoff
 signoff: gds views
 	@status=0; \
 	$(SIGNOFF) run signoff/hpce_partition.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/hpce.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check-clocks-hpce_partition check-clocks-hpce check-clock-spread-hpce check-bist-netlist-hpce \
-	  check-jtag-netlist-hpce check-jtag-netlist-bad check-power-sources check-fifo CHECK_STAGE=6_final || status=1; \
-	$(MAKE) -k equiv || status=1; \
+	  check-jtag-netlist-hpce check-jtag-netlist-bad check-spares-bad check-power-sources check-fifo CHECK_STAGE=6_final || status=1; \
+	$(MAKE) -k equiv check-mutant-evidence || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 include checks.mk
 include tests/fifo/fifo.mk
 include scripts/spares.mk
+include tests/mutants/mutants.mk
 include handoff.mk
 include eco.mk
