@@ -248,25 +248,26 @@ Mutants
 Sign-off draws mutants over the RTL of each level and runs the bench against each one: 30 over all logic
 and 20 more in control logic, at each level (``signoff run signoff/NAME.toml --only mutants``). The
 partition's draw is judged with this bench too, on ``dut.u_partition0``, with every partition carrying the
-mutant. The survivors below are those of the default draws. None of them is caught, and none can be: each was
-checked in three ways, with the tools in ``tests/mutants``.
+mutant. The survivors below are those of the default draws on the RTL of release 2.0, with FIFO_PEAK and the
+revision cells. None of them is caught, and none can be. Each was checked in three ways, with the tools in
+``tests/mutants``, which ``make check-mutant-evidence`` runs (see Running the evidence below).
 
 * Co-simulation (``tests/mutants/run_cosim.sh top|partition MUTANTS_DIR OUT``) runs the twelve runs with the
   mutant in the device and the unmutated RTL beside it on the same inputs, and compares every output of the
   top in every cycle from the end of the first reset, valid or not, and at the partition level every port of
   each partition too. It takes the mutated netlist that a sign-off mutant run leaves in its ``mutants``
-  folder, and about six minutes a level. For every survivor of both levels every output of the top is equal
+  folder. For every survivor of both levels every output of the top is equal
   in every cycle of every run, so none of them is a weakness of the bench's checks: nothing that the bench
   could compare differs. Only partition mutant 111 changes a partition port (``out_ready``, one cycle a
   frame).
-* Proof (``tests/mutants/formal/run.sh``, about two minutes): a miter of the module that holds the mutant
+* k-induction proof (``tests/mutants/formal/run.sh``): a miter of the module that holds the mutant
   against a mutated copy made by ``tests/mutants/formal/mutate.py`` (the copy is written under ``build/``,
   ``rtl/`` is not touched), proved by k-induction with SymbiYosys and yices. Both copies start in the same
   state, a start of zeros or any state after ``rst_n``, and every input is free in every cycle, so the proof
   covers more than the legal inputs. The asserts state that every output of the module is equal in every
   cycle; the other asserts are the invariant that makes the induction close. Each miter was also run against
   a visible variant of its mutant and fails there.
-* Probe (``tests/mutants/run_probe.sh``, about three minutes): where the argument rests on the whole block,
+* Probe (``tests/mutants/run_probe.sh``): where the argument rests on the whole block,
   as the pacing rule, ``tests/mutants/hpce_probe_tb.sv`` runs this bench unchanged around the device and
   asserts inside it the exact condition on which the argument rests, in every cycle of all twelve runs. Each
   condition also counts how often it was met, so that none holds only because its case never came. This
@@ -275,8 +276,9 @@ checked in three ways, with the tools in ``tests/mutants``.
 
 Sign-off's count is the same before and after this work, because no survivor can be caught at the ports and
 sign-off does not read these proofs: the top catches 26 of 30 (all logic) and 16 of 20 (control, 1 set aside),
-the partition 27 of 30 (1 other proved equivalent by sign-off) and 15 of 20 (control, 3 set aside). One mutant
-run takes 15 minutes at the top and 7 minutes in the partition with ``-j 4``.
+the partition 27 of 30 (1 other proved equivalent by sign-off) and 15 of 20 (control, 3 set aside). With
+``-j 4`` the mutant check takes 1,009 s at the top and 480 s in the partition (``signoff run signoff/NAME.toml
+--only mutants -j 4``).
 
 Top, corner parity (mutant 15)
 ------------------------------
@@ -293,7 +295,7 @@ inverts ``corner[3][3]``. It puts no wrong bit on the line:
   clears the rows), so the bit is inverted an even number of times and is right again long before the row is
   read.
 
-``tests/mutants/formal/miter15.sv`` proves it for ``hpce_writeback`` with its corner unit (36 s). The bench is
+``tests/mutants/formal/miter15.sv`` proves it for ``hpce_writeback`` with its corner unit (108 s). The bench is
 not blind to that bit: with a copy of the corner unit that inverts ``corner[3][3]`` once a write-back in
 ``u_partition2`` alone, 8 of the 12 runs fail at frame 2, 6, 10 and so on, beat 29, bit 241, one bit
 differing. The four that pass (``core_reset``, ``tap_reset``, ``jtag``, ``bist_stall``) put no frame of
@@ -313,23 +315,27 @@ frames.
      - The FIFO holds only a few entries, because the distributor reads every beat as it arrives (next
        row) and the client writes at most one a cycle. Space falls only at 504 entries, and after a reset
        or a FIFO clear, when no frame is padded. Probe: ``fifo_space`` is 1 in every cycle of padding
-       (62,568 cycles).
+       (62,633 cycles).
    * - 12
      - ``hpce_distributor.sv:57``: ``partition[1]`` stuck at 1 in ``free_view[partition]``, so the free
        flags of partitions 0 and 1 are read from 2 and 3
      - While it waits for frame n (n mod 4 = 0 or 1), partition p + 2 holds frame n - 6 in the triangle
        it fills next. Five frames of 474 beats lie between, at least 2,370 cycles, and frame n - 6 leaves
        within 2,300 cycles of its last beat, so both flags are 1. Probe: whenever the distributor looks
-       at a free flag, those of p and p + 2 agree (50,816 cycles).
+       at a free flag, those of p and p + 2 agree (52,607 cycles).
    * - 15
      - ``hpce_corner.sv:60``: bit 3 of ``corner[3]``'s first XOR inverted (``u_partition2``)
      - Proved equivalent (``miter15``), see above.
-   * - 29
-     - ``hpce_client_if.sv:123``: the padding arm not taken in the logic of ``long_counted_next``, which
-       takes the discard arm's value
-     - The discard arm changes the flag only with a valid beat, and no beat is taken while a frame is
-       padded: ``client_ready`` falls with a short last beat. Proved equivalent for ``hpce_client_if``
-       (``miter29``, 1 s), with the invariant that ``in_valid`` and ``ready_q`` are 0 while padding.
+   * - 23
+     - ``hpce_revision.sv:24``: ``high[1]`` stuck at 1 in ``(VERSION & high) | (~VERSION & low)``
+     - ``high[1]`` is the output of a tie-high cell, so the stuck value is the value it always has.
+       Sign-off's proof cuts instances out and leaves ``high[1]`` free, so it cannot close. Proved
+       equivalent for ``hpce_revision`` with the kit's tie functions, for each of the 16 versions that a
+       metal-only change can set (``miter23``, under 1 s).
+
+The revision cells add mutant 23 to the draw. The mutants that were 23 to 28 before are now 24 to 29, and
+the earlier survivor 29 (the padding arm of ``long_counted_next``) is no longer drawn, so its proof was
+dropped. The partition's draw is the same as before.
 
 .. list-table:: Top, control logic
    :header-rows: 1
@@ -345,19 +351,19 @@ frames.
        ``bist_clear`` alone, and the block is empty then, so the traffic side gives none either. The
        partitions' control is out of reset one cycle less and is held in reset for 2,600 cycles after.
        Probe: from the clear cycle for 8 cycles, no traffic chip enable at any of the 36 SRAMs, no FIFO
-       write, no partition ``in_valid`` or ``out_start`` (7 BIST runs).
+       write, no partition ``in_valid`` or ``out_start`` (64 cycles in 6 runs).
    * - 99
      - ``hpce_sram.sv:27``: the chip enable of ``u_partition1`` bank 0 triangle 0 stuck at 1
      - The SRAM also reads while idle, and no unit uses read data that it did not ask for. It writes once
        more only in the BIST clear cycle, 0 to word 0, which March C- writes before reading. Probe: every
-       extra write is overwritten before the word is read (6 extra writes). The extra reads rest on the
-       argument and on co-simulation; sign-off sets such reads aside by its rule when nothing else changes.
+       extra write is overwritten before the word is read (7 extra writes). The extra reads rest on the
+       argument and on co-simulation. Sign-off sets such reads aside by its rule when nothing else changes.
    * - 100
      - ``hpce_writeback.sv:38``: ``clearing`` stuck at 1 in the logic of ``ready``, so ``ready`` is also set
        at step 127 outside the clearing run
      - ``ready`` is already 1 after the first clearing run, and no write-back starts before it, because the
        pass waits for ``ready``. Proved equivalent for ``hpce_frame_control`` and ``hpce_writeback`` joined
-       as in the partition (``miter100``, 64 s).
+       as in the partition (``miter100``, 95 s).
    * - 108
      - ``hpce_frame_control.sv:89``: ``state[engine_pointer] == PASS`` stuck at 1 in ``engine_count``, which
        then counts outside the pass too
@@ -383,7 +389,7 @@ The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is s
        inverted while lanes 2 and 3 are sampled
      - Bit 18 of ``parity_b`` feeds only corner row 18 and ``column_sum[18]``. The advances bring them to the
        head only for item 255, whose segment is masked in full (``keep0_q`` all ones), and row 18 is row 511,
-       which has no stored bits. Proved equivalent for ``hpce_writeback`` (``miter1``, 12 s), with the
+       which has no stored bits. Proved equivalent for ``hpce_writeback`` (``miter1``, 24 s), with the
        invariant that the rows and column sums differ only where the advances have not yet reached.
    * - 6
      - ``hpce_partition.sv:51``: ``bist_ce_q`` resets to 1
@@ -397,7 +403,7 @@ The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is s
        and the write data while no write is made. ``zero_fill`` acts only on a lane that works, and the next
        pass in the partition starts at least 4 x 474 cycles after the previous fill, while pass and
        write-back take 1,032. A new ``start`` restarts the write-back as before. Probe: no lane of the
-       partition works in the 256 cycles after a write-back (81,664 cycles).
+       partition works in the 256 cycles after a write-back (82,688 cycles).
 
 .. list-table:: Partition, control logic
    :header-rows: 1
@@ -409,19 +415,20 @@ The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is s
    * - 91
      - ``hpce_sram.sv:52``: the comparator's ``check_pipe`` held clear
      - A miss: it only loses a failure, and needs a failing SRAM, which the SRAM model cannot give. Probe:
-       no checked read differs from its pattern in any run, so with fault-free memories nothing changes.
+       no checked read differs from its pattern in any run (30,525 BIST cycles), so with fault-free memories
+       nothing changes.
    * - 93
      - ``hpce_fold_writer.sv:125``: ``emit_q`` stuck at 1, so the fill writes a word every cycle
      - Every extra write goes to the word that the fill writes next, and the triangle leaves FILLING before
        an extra write of the next frame's word 0 reaches it. Probe: every extra write is rewritten by the same
-       fill (85,438 extra writes; a fill cut by ``rst_n`` leaves the triangle free, and the next fill writes
+       fill (94,665 extra writes; a fill cut by ``rst_n`` leaves the triangle free, and the next fill writes
        every word).
    * - 95
      - ``hpce_frame_control.sv:114``: ``own_writeback[0]`` stuck at 1 at bank 0's arbiter
      - Triangle 0 of bank 0 takes the write-back commands of triangle 1. It holds no frame then: frame n has
        left the line before the write-back of frame n + 4 starts (at least 4 x 474 + 518 = 2,414 cycles after
        its last beat), and frame n + 8 fills all of it later. Probe: triangle 0 is free in every cycle of
-       triangle 1's write-back (73,950 cycles).
+       triangle 1's write-back (74,970 cycles).
    * - 99
      - ``hpce_partition.sv:70``: ``bist_we_q`` inverted
      - A miss: March C- then reads where it writes and writes where it reads, so no read is compared and only
@@ -432,7 +439,7 @@ The control draw's mutant 91, ``sram_hold`` stuck at 0 in ``u_partition2``, is s
      - The partition's ``out_ready`` differs in one cycle a frame (co-simulation), but the output sequencer
        looks at partition p again only after three more starts, at least 3 x 511 cycles later. Probe: the
        probe keeps the mutant's ``out_ready`` register and the sequencer's two stages after it, and the
-       sequencer is never ready to start partition p while the late flag is in view (319 times).
+       sequencer is never ready to start partition p while the late flag is in view (323 times).
 
 In the partition's control draw sign-off sets aside 90 (``scan_en`` stuck at 0 in ``sram_hold``), 105
 (``pass_valid`` stuck at 1 at bank 0's arbiter) and 106 (``writeback_valid_q`` stuck at 1 at bank 3's
@@ -440,7 +447,7 @@ arbiter), which co-simulation also shows equal at every port.
 
 Mutants 91 and 99 of the partition stay misses: the bench would need fault injection into an SRAM, which it
 cannot have, since the macro's model is sign-off's and the bench may not reach inside the device. The others
-are equivalent at the ports: proved where the argument is local to one module (top 15, 29, 100 and the frame
+are equivalent at the ports: proved where the argument is local to one module (top 15, 23, 100 and the frame
 control half of 108; partition 1 and 6), and resting on the pacing and timing of the whole block where it is
 not (top 3, 12, 94, 99; partition 24, 93, 95, 111), with that condition asserted in every cycle of every run.
 
@@ -448,6 +455,84 @@ The ``bist_late_last`` run, the ``test_mode_start`` steps and the fixed-latency 
 survivors. The fixed-latency check catches the write-back ``ready`` inversion, which delays every pass in its
 partition by one cycle. ``test_mode_start`` catches the ``test_mode`` synchronizer with its second stage
 clocked on the falling edge of ``clk``, which starts ``axi_aclk`` one ``clk`` edge early in test mode.
+
+Running the evidence
+--------------------
+
+The targets are in ``tests/mutants/mutants.mk``, which is read with the Makefile::
+
+    make -f Makefile -f tests/mutants/mutants.mk check-mutant-evidence
+
+The co-simulation reads the ``mutants`` folder of a sign-off run of each level, by default that of the whole
+sign-off run (``build/signoff/hpce/mutants`` and ``build/signoff/hpce_partition/mutants``).
+``MUTANT_RUN_hpce`` and ``MUTANT_RUN_hpce_partition`` name another, such as that of a ``--only mutants`` run.
+Each part writes its log and its runs under ``build/mutant-evidence``, with at most four jobs at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - target
+     - runs
+     - time
+   * - ``check-mutant-proofs``
+     - the six k-induction proofs (top 15, 23, 100, 108, partition 1, 6)
+     - 231 s
+   * - ``check-mutant-proofs-short``
+     - the four that take seconds (top 23, 108, partition 1, 6)
+     - 36 s
+   * - ``check-mutant-probe``
+     - the probe bench, twelve runs
+     - 314 s
+   * - ``check-mutant-cosim-hpce``
+     - co-simulation of the top's survivors and set-aside mutants, after a run with no mutant
+     - 594 s
+   * - ``check-mutant-cosim-hpce_partition``
+     - the same for the partition
+     - 540 s
+   * - ``check-mutant-evidence``
+     - the proofs, the probe and both co-simulations, one after another
+     - 1,680 s
+
+The times are those of the run of ``check-mutant-evidence`` on commit 7a32d58.
+The build of each bench takes most of the probe's and the co-simulation's time, and each mutant adds about
+30 s to a co-simulation.
+
+A proof passes only when the solver reports PASS for the base case and the induction step. A proof that
+fails, stays undecided (UNKNOWN), crashes or has no answer within ``PROOF_TIMEOUT`` (600 s) fails. A probe or
+co-simulation run passes only when it exits 0 with ``BENCH PASS`` and with ``PROBE PASS`` or ``COSIM SAME``,
+and it is stopped after ``PROBE_TIMEOUT`` or ``COSIM_TIMEOUT`` (600 s). The probe also fails when one of its
+conditions was never met in any run, and the co-simulation when the sign-off run's folder is missing. Any
+failing part fails ``check-mutant-evidence``. The lanes' half of mutant 108 is not part of the target, since
+its proof does not finish.
+
+Each part was seen to fail on a bad input, made in a copy of the sources under the build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - part
+     - bad input
+     - result
+   * - proofs
+     - the revision mutant copied as ``high[1]`` stuck at 0
+     - FAIL in the base case
+   * - proofs
+     - ``miter108`` without its invariant that the other triangle is not in PASS
+     - UNKNOWN, the induction step fails
+   * - proofs
+     - the lanes' half of 108 with ``PROOF_TIMEOUT=60``
+     - no answer within 60 s
+   * - probe
+     - the client FIFO's ``space`` cleared whenever its occupancy is odd
+     - 7 of 12 runs fail, 6 of them on the top 3 condition, and ``core_reset`` and ``bist_stall`` pass
+       the bench and fail on the probe alone
+   * - co-simulation
+     - top mutant 0 (caught) listed as a survivor in a copy of the run's ``mutants.csv``
+     - 11 of 12 runs differ, the first at ``line_data``
+
+CI runs none of these parts. Of them only ``check-mutant-proofs-short`` fits in the time that CI has left.
 
 Release 1.2 bench
 =================
