@@ -245,7 +245,7 @@ $(foreach level,$(LEVELS),$(eval ci-early-$(level): $(BUILD)/$(level)/3_place.de
 ci-source: $(foreach level,$(LEVELS),ci-source-$(level))
 ci-early: $(foreach level,$(LEVELS),ci-early-$(level))
 
-ci: ci-source ci-flow ci-early check-fifo
+ci: ci-source ci-flow ci-early check-fifo check-mutant-proofs-short
 
 # Every level from a clean checkout to GDS, then sign-off of the partition and the top, the project's own
 # checks on the final layouts, equivalence, the FIFO bench, the evidence for the survivors of sign-off's

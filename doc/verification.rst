@@ -532,14 +532,18 @@ Each part was seen to fail on a bad input, made in a copy of the sources under t
      - top mutant 0 (caught) listed as a survivor in a copy of the run's ``mutants.csv``
      - 11 of 12 runs differ, the first at ``line_data``
 
-CI runs none of these parts. Of them only ``check-mutant-proofs-short`` fits in the time that CI has left.
+CI runs ``check-mutant-proofs-short`` (top 23 and 108, partition 1 and 6, 36 s), the only part that fits in
+the time that CI has left. ``make signoff`` runs ``check-mutant-evidence``, all three parts, after the
+sign-off runs whose mutant folders the co-simulation reads.
 
-Release 1.2 bench
-=================
+FIFO_PEAK and IDCODE steps
+==========================
 
-Release 1.2 adds FIFO_PEAK and IDCODE version 2 by an ECO, and its bench is the patch
-``eco/fifo_peak/tb.patch`` on ``tb/hpce_tb.sv``, which ``make eco`` applies to a copy. The jtag and tap_reset
-runs expect IDCODE 0x24850001. The registers run finds 0x030 mapped and read-only, and then runs the
+FIFO_PEAK came in release 1.2 as an ECO, whose bench steps were a patch on the bench. Release 2.0 holds
+both in ``rtl/`` and ``tb/``. The jtag and tap_reset runs expect IDCODE 0x34850001, version 3 from the
+revision cells, and ``make check-jtag-netlist-hpce`` runs the jtag run on the final netlists of both levels,
+so the version is read over JTAG from the RTL in sign-off's bench and from the layout's netlist in the own
+checks. The registers run finds 0x030 mapped and read-only, and then runs the
 ``fifo_peak`` steps, since the design file allows twelve runs at most (``+test=fifo_peak`` runs them alone).
 They judge FIFO_PEAK from the ports alone. Single beats into an empty FIFO make the true peak exactly 0 or 1,
 and the clk edges of the beat, of ``rvalid`` and of the clearing write's ``bvalid`` are counted at the ports:
@@ -570,8 +574,8 @@ A zero-delay simulator may run the AXI domain after the clk domain at an edge th
 then takes FIFO_PEAK from the cycle after the edge. The run finds out which order applies from ``line_data``
 during traffic and judges reads by it.
 
-The steps fail on the released RTL (the read of 0x030 answers SLVERR and the IDCODE reads 0x14850001) and on
-seven of eight faulty copies of the patched RTL in sign-off's simulator: a peak not cleared by
+The steps failed on release 1.1's RTL (the read of 0x030 answers SLVERR and the IDCODE reads 0x14850001) and on
+seven of eight faulty copies of the RTL with FIFO_PEAK in sign-off's simulator: a peak not cleared by
 CLEAR_COUNTERS, one that lags one more cycle, a clear one cycle late, a peak not held at 0 during ``rst_n``,
 one cleared by ``axi_aresetn``, one cleared by a write to it, and a write to it answered OKAY. A clear one
 cycle early passes there and fails only in the RTL simulator, which runs the domains in the other order at a
@@ -579,7 +583,7 @@ shared edge. It is a listed miss.
 
 FIFO_PEAK never read above 1 from the ports, in the workload run, with 20% gaps, or in a burst right after
 ``rst_n``: the distributor takes each word as it arrives. Bits 9:1, the limit of 512 and the bank collision
-at even occupancy are not exercised. Where the occupancy of a cycle starts after a clear, and whether a word
+at even occupancy are not exercised here, and the client FIFO bench below reaches them. Where the occupancy of a cycle starts after a clear, and whether a word
 written in the last cycle before a clear is counted at W + 3, depend on when the distributor reads it, which
 the interface does not fix, so the run accepts 0 or 1 there.
 
@@ -754,8 +758,9 @@ Spare cells
 The spare-cell islands of both levels and the revision cells of the top are checked in the final DEF by
 ``scripts/check_spares.py``. The mix of an island is that of the specification, section Spare cells, and the
 revision cells are those of its section Revision field. The check reads the instance names, masters,
-placement and nets that the layout holds, and it holds every island to its full mix, scan flops included.
-A spare scan flop may be any drive of SDFH, because timing repair may resize it. Every other spare cell must
+placement and nets that the layout holds, and it holds every island to its full mix, except that an island
+may lack spare flops that placement removed (specification, section Spare cells). A spare scan flop may be
+any drive of SDFH, because timing repair may resize it. Every other spare cell must
 keep its master.
 
 Rules
@@ -763,14 +768,16 @@ Rules
 
 * Every instance whose name starts with ``spare_`` is named ``spare_iNN_KIND_N``, sits on its kind's master
   and is fixed. The islands are numbered from 0 without a gap, and each holds the mix exactly, with the
-  indices of each kind counting from 0.
+  indices of each kind counting from 0, except for spare flops, of which an island holds the mix's number
+  or fewer. At least one island keeps spare flops, and the number that do is reported.
 * Every point of the rows lies within 40 um (straight-line) of an island centre. The points are taken every
   1 um along the middle line of each ``ROW`` of the DEF, and an island's centre is the centre of the
   bounding box of its cells. For each kind, the largest distance from a row point to the nearest cell of
   that kind is reported with no limit.
-* Every input of a spare gate and the D input of every spare flop is on a net driven by a tie-low cell of
-  the same island, with no other pin on that net. Every output of a spare gate or tie-high cell has no net,
-  or a net with no other pin.
+* Every input of a spare gate is on a net driven by a tie-low cell of the same island, and the D input of
+  every spare flop on a net driven by the island's tie-high cell, with no other pin on those nets. Every
+  output of a spare gate has no net, or a net with no other pin, and so has the tie-high cell's output in an
+  island without spare flops.
 * The SE input of every spare flop traces back to the ``scan_en`` port, and its CLK to the root of a clock
   tree, through buffers, inverters and clock gates with an even number of inversions. The root is the
   ``clk`` port, except in the AXI box of the top, whose spare flops are on the AXI clock (the tree behind
@@ -789,9 +796,9 @@ Running
 ``scripts/spares.mk`` holds the targets, with each level's mix, the 40 um reach and the version as
 variables::
 
-    make -f Makefile -f scripts/spares.mk check-spares-hpce_partition CHECK_STAGE=6_final
-    make -f Makefile -f scripts/spares.mk check-spares-hpce CHECK_STAGE=6_final
-    make -f Makefile -f scripts/spares.mk check-spares-bad CHECK_STAGE=6_final
+    make check-spares-hpce_partition CHECK_STAGE=6_final
+    make check-spares-hpce CHECK_STAGE=6_final
+    make check-spares-bad CHECK_STAGE=6_final
 
 A level's target first traces its scan chains as ``check-chains-LEVEL`` does (the top's target traces the
 partition's too), and then reads ``CHECK_DEF_LEVEL`` with ``CHECK_LEFS_LEVEL`` and the chain file. The check
@@ -802,7 +809,8 @@ partition's target takes about 12 s and the top's about 35 s, chain traces inclu
 Results
 -------
 
-The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.0.
+The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.0
+(run R25, partition DEF 8168e71349e80d3b and top DEF 562aecdb373198a4).
 
 .. list-table::
    :header-rows: 1
@@ -811,34 +819,40 @@ The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the 
      - partition
      - top
    * - islands, spare cells
-     - 16, 752
-     - 34, 353
+     - 16, 736
+     - 34, 352
    * - farthest row point from an island centre
-     - 35.2 um (96,411 points on 1,581 rows)
+     - 35.5 um (96,411 points on 1,581 rows)
      - 37.0 um (219,682 points on 2,900 rows)
-   * - farthest row point from a cell of each kind
-     - 34.7 to 37.3 um
-     - 36.9 to 37.7 um, scan flops 207.3 um
+   * - farthest row point from a cell of each gate kind
+     - 34.6 to 35.8 um
+     - 36.9 to 37.7 um
+   * - farthest row point from a spare flop
+     - 36.1 um
+     - 216.8 um
    * - tied inputs, open outputs
      - 1,344, 592
-     - 625, 306
+     - 624, 306
+   * - islands with spare flops
+     - 16 of 16
+     - 12 of 34
    * - spare flops on ``clk``, on the AXI clock
      - 80, 0
-     - 11, 2
+     - 10, 2
    * - spare flops on the chains
      - 80 of 80
-     - 13 of 13
+     - 12 of 12
    * - misses
      - 0
-     - 1 (mix)
+     - 0
 
-The top misses its mix because 21 of its 34 islands have no scan flop. The placement step removes a spare
-flop that has too few working flops near it, and the build's list of removed flops
-(``reports/spare_flops_removed.txt``) names those 21. The miss stands as long as the check holds every island
-to its full mix. The two AXI-clocked flops are those of islands 0 and 23, at most 5.8 um from an AXI
-register, and every spare flop was kept in the partition.
+The top's 22 islands without flops lie where fewer than 8 working flops stand within 20 um (the south
+corridor, the outer ends of the strips and parts of the spine), and the build's list
+(``reports/spare_flops_removed.txt``) names their flops. The two AXI-clocked flops are those of islands 0
+and 23, at most 5.8 um from an AXI register.
 
-The revision cells of the top read version 3, with each pair 0.16 um apart:
+The revision cells of the top read version 3, each pair at most 1.03 um apart and next to the flop of
+``u_tap.dr_shift`` that captures its bit:
 
 .. list-table::
    :header-rows: 1
@@ -850,24 +864,24 @@ The revision cells of the top read version 3, with each pair 0.16 um apart:
      - nearest ``u_tap.dr_shift`` flop
    * - 0
      - high
-     - (351.40, 190.75)
-     - (351.57, 190.75)
-     - 0.5 um
+     - (352.16, 186.70)
+     - (352.32, 186.70)
+     - 0.3 um
    * - 1
      - high
-     - (351.46, 190.49)
-     - (351.62, 190.49)
-     - 0.3 um
+     - (352.49, 186.70)
+     - (352.75, 186.98)
+     - 0.6 um
    * - 2
      - low
-     - (351.03, 189.94)
-     - (351.19, 189.94)
-     - 0.6 um
+     - (351.84, 186.70)
+     - (352.00, 186.70)
+     - 0.3 um
    * - 3
      - low
-     - (282.45, 188.87)
-     - (282.61, 188.87)
-     - 0.9 um
+     - (283.15, 186.17)
+     - (282.12, 186.17)
+     - 1.0 um
 
 Failing inputs
 --------------
@@ -896,7 +910,8 @@ The bench cannot see inside the device, so these items are left to other checks:
 
 * that no two lanes request one bank in one cycle, and the length of the pass and of the write-back, which
   the partition's RTL asserts and which show here only as frame latency
-* even FIFO occupancy as an event, which shows here only through exact data at 511 cycles a frame
+* even FIFO occupancy as an event, which shows here only through exact data at 511 cycles a frame, and
+  which the client FIFO bench reaches at the unit level
 * a BIST failure, because the SRAM model has no fault injection, so a fail bit is never seen set and
   mutants in the comparators survive
 * scan capture, and the order and content of the flops in each chain, which only the shift's delay shows
