@@ -107,8 +107,10 @@ The whole output of each sign-off run is in ``signoff_hpce_partition.txt`` and `
 Sign-off's mutant check left 3 of 30 partition mutants (1, 6, 24 of all; 91, 93, 95, 99, 111 of the control
 draw) and 4 of 30 top mutants (3, 12, 15, 23; 94, 99, 100, 108 of control) alive, within its bars. The
 evidence for each (verification, section Mutants) passed in the same run. DRC ran on the default draw of
-windows only (82 of the partition's 408 and 480 of the top's 2,400); release 1.2's four other draws were not
-repeated.
+windows (82 of the partition's 408 and 480 of the top's 2,400). Afterwards the partition's final layout ran
+again with ``--only drc --seed N`` for N = 1 to 4, each with its own output folder: each draw passed, with
+82 windows and only markers of rules that stock blocks break too. The top's draws with seeds 1 and 2 were
+started and stopped unfinished, so the top's DRC rests on the default draw alone.
 
 ``make ci`` from a clean clone of commit bc57835, with an empty HOME (``env -i``), took 29.0 minutes beside
 the top's sign-off run and exited 0.
@@ -164,4 +166,5 @@ Open
 - Top mutants 3 and 12 still survive sign-off's mutant check: no top-level run holds more than one word in the
   client FIFO. The client FIFO bench catches mutant 3 at the unit level; mutant 12 lies in the distributor.
   Partition mutants 91 and 99 need a failing SRAM, and the lanes' half of top mutant 108 is not proved.
-- DRC was judged on sign-off's default draw of windows only.
+- The top's DRC was judged on sign-off's default draw of windows only; its draws with other seeds did not
+  finish.
