@@ -87,6 +87,8 @@ module hpce (
   logic         bist_done;
   logic         bist_pass;
   logic [35:0]  bist_result;
+  logic         bist_fail;
+  logic [35:0]  bist_held_result;
   logic [31:0]  bist_cycles;
   logic [4:0]   bist_mode;
   logic [4:0]   bist_ce;
@@ -124,17 +126,17 @@ module hpce (
 
   // test access
   hpce_tap u_tap (
-    .tck          (tck),
-    .trst_n       (trst_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .scan_mode    (scan_mode),
-    .bist_request (bist_request_tck),
-    .bist_busy    (bist_busy),
-    .bist_done    (bist_done),
-    .bist_pass    (bist_pass),
-    .bist_result  (bist_result)
+    .tck              (tck),
+    .trst_n           (trst_n),
+    .tms              (tms),
+    .tdi              (tdi),
+    .tdo              (tdo),
+    .scan_mode        (scan_mode),
+    .bist_request     (bist_request_tck),
+    .bist_busy        (bist_busy),
+    .bist_pass        (bist_pass),
+    .bist_fail        (bist_fail),
+    .bist_held_result (bist_held_result)
   );
 
   hpce_sync u_sync_test_mode (
@@ -347,6 +349,8 @@ module hpce (
     .done           (bist_done),
     .pass           (bist_pass),
     .result         (bist_result),
+    .fail           (bist_fail),
+    .held_result    (bist_held_result),
     .cycles         (bist_cycles),
     .stop_request   (stop_request),
     .stop_force     (stop_force),

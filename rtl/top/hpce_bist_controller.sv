@@ -6,6 +6,8 @@ module hpce_bist_controller (
   output logic        done,
   output logic        pass,
   output logic [35:0] result,
+  output logic        fail,
+  output logic [35:0] held_result,
   output logic [31:0] cycles,
   output logic        stop_request,
   output logic        stop_force,
@@ -64,6 +66,7 @@ module hpce_bist_controller (
   logic        element_read_value;
   logic [35:0] fail_view;
   logic [15:0] run_cycles;
+  logic        run_end;
 
   // local copy of the reset, one cycle behind the synchronizer
   always_ff @(posedge clk) begin
@@ -124,6 +127,7 @@ module hpce_bist_controller (
       busy <= 1'b0;
       done <= 1'b0;
       pass <= 1'b0;
+      fail <= 1'b0;
       result <= '0;
       run_cycles <= '0;
       timer <= '0;
@@ -145,6 +149,7 @@ module hpce_bist_controller (
             busy <= 1'b1;
             done <= 1'b0;
             pass <= 1'b0;
+            fail <= 1'b0;
             run_cycles <= '0;
             timer <= '0;
             stop_request <= 1'b1;
@@ -210,6 +215,7 @@ module hpce_bist_controller (
             busy <= 1'b0;
             done <= 1'b1;
             pass <= ~|result;
+            fail <= |result;
             stop_request <= 1'b0;
             stop_force <= 1'b0;
           end
@@ -219,6 +225,17 @@ module hpce_bist_controller (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The TAP reads the outcome as pass and fail, each of which changes alone, and the fail bits from a
+  // copy that changes only where fail rises. That is at least 2,676 cycles after fail was last
+  // cleared, long after the TAP saw it clear, and a core reset leaves the copy as it is.
+  assign run_end = ~reset & state == RELEASE & timer == 13'(RELEASE_CYCLES - 1);
+
+  always_ff @(posedge clk) begin
+    if (run_end) begin
+      held_result <= result;
     end
   end
 

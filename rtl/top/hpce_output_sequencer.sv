@@ -125,8 +125,10 @@ module hpce_output_sequencer (
     merge_data <= west_data | east_data;
   end
 
-  // line registers, cleared from the first edge inside reset. The frame count has a register of
-  // its own, so that the line registers drive the ports alone and stay at the east edge.
+  // line registers, cleared from the first edge inside reset. The data stages have no reset and can
+  // still carry a beat whose valid a short reset has cleared, so the line data takes the merge only
+  // with its valid. The frame count has a register of its own, so that the line registers drive the
+  // ports alone and stay at the east edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
@@ -138,7 +140,7 @@ module hpce_output_sequencer (
       line_valid <= merge_valid;
       line_first <= merge_first;
       line_last <= merge_last;
-      line_data <= merge_data;
+      line_data <= merge_valid ? merge_data : '0;
       frame_sent <= merge_valid & merge_last;
     end
   end

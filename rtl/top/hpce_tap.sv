@@ -7,9 +7,9 @@ module hpce_tap (
   output logic        scan_mode,
   output logic        bist_request,
   input  logic        bist_busy,
-  input  logic        bist_done,
   input  logic        bist_pass,
-  input  logic [35:0] bist_result
+  input  logic        bist_fail,
+  input  logic [35:0] bist_held_result
 );
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -60,7 +60,12 @@ module hpce_tap (
   logic        select_bist;
   logic        select_scan_mode;
   logic        busy_seen;
-  logic        done_seen;
+  logic        pass_seen;
+  logic        fail_seen;
+  logic        request_pending;
+  logic        done_view;
+  logic        pass_view;
+  logic        fail_view;
 
   always_comb begin
     case (state)
@@ -112,19 +117,42 @@ module hpce_tap (
   assign select_bist = ir == IR_BIST;
   assign select_scan_mode = ir == IR_SCAN_MODE;
 
-  // busy and done cross through synchronizers. Pass and the fail bits hold still while done is
-  // set and are taken only then.
+  // Busy, pass and fail cross through synchronizers. Pass and fail never change together, so a
+  // capture sees the outcome before or after a change, and the fail bits hold still while fail is
+  // seen.
   hpce_sync u_sync_bist_busy (
     .clk (tck),
     .d   (bist_busy),
     .q   (busy_seen)
   );
 
-  hpce_sync u_sync_bist_done (
+  hpce_sync u_sync_bist_pass (
     .clk (tck),
-    .d   (bist_done),
-    .q   (done_seen)
+    .d   (bist_pass),
+    .q   (pass_seen)
   );
+
+  hpce_sync u_sync_bist_fail (
+    .clk (tck),
+    .d   (bist_fail),
+    .q   (fail_seen)
+  );
+
+  // A request that this TAP makes clears the outcome at once. The synchronizers still show the last
+  // outcome for two more edges, so it is hidden until they show it cleared.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      request_pending <= 1'b0;
+    end else if (state == UPDATE_DR && select_bist && dr_shift[0] && !bist_request) begin
+      request_pending <= 1'b1;
+    end else if (!pass_seen && !fail_seen) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  assign pass_view = pass_seen & ~request_pending;
+  assign fail_view = fail_seen & ~request_pending;
+  assign done_view = pass_view | fail_view;
 
   // data registers
   always_ff @(posedge tck or negedge trst_n) begin
@@ -134,7 +162,7 @@ module hpce_tap (
       if (select_idcode) begin
         dr_shift <= {8'd0, idcode};
       end else if (select_bist) begin
-        dr_shift <= {bist_result & {36{done_seen}}, 1'b0, bist_pass & done_seen, done_seen, busy_seen};
+        dr_shift <= {bist_held_result & {36{fail_view}}, 1'b0, pass_view, done_view, busy_seen};
       end else if (select_scan_mode) begin
         dr_shift <= {39'd0, scan_mode};
       end else begin
