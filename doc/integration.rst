@@ -211,9 +211,10 @@ Clocks, resets and modes. The TAP crossings into and out of ``clk`` are synchron
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, so
-the chip can drive it from any glitch-free source. What each reset clears is given in the interface
-specification, section Resets. At power-up the chip must do the following:
+``rst_n`` and ``axi_aresetn`` are asserted asynchronously and released through a two-stage synchronizer in
+their own domain, so the chip can drive them from any glitch-free source. ``trst_n`` has no synchronizer. The
+TAP follows ``tms`` from the first rising edge of ``tck`` after ``trst_n`` rises, and ``tms`` must be 1 while
+``trst_n`` rises. What each reset clears is given in the interface specification, section Resets. At power-up the chip must do the following:
 
 1. Run ``clk``, and hold ``rst_n`` and ``axi_aresetn`` low together for at least four ``clk`` cycles. This
    resets the clock divider through its own power-on synchronizer. ``axi_aclk`` stays low while both resets
@@ -226,7 +227,8 @@ Later, each reset can be asserted alone at any time. ``axi_aclk`` keeps full pha
 AXI reset alone.
 
 While ``test_mode`` is 1, ``rst_n`` and ``axi_aresetn`` bypass their synchronizers and reach the registers
-directly, so the tester holds them high through load, capture and unload. ``trst_n`` clears ``test_mode`` and
+directly, so a pulse resets its domain only if it spans a rising edge of that domain's clock, and the tester
+holds them high through load, capture and unload. ``trst_n`` clears ``test_mode`` and
 must stay high through the whole scan test.
 
 Scan test

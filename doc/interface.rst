@@ -263,7 +263,7 @@ domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
    * - 0x014
      - FRAMES_OUT
      - RO
-     - frames sent on the line
+     - frames sent on the line, counted at the edge that ends the cycle in which ``line_last`` is 1
    * - 0x018
      - SHORT_FRAMES
      - RO
@@ -296,6 +296,10 @@ domain, wrap at 2^32, and are cleared by ``rst_n`` and by CLEAR_COUNTERS.
 
 SRAM n is triangle t, bank k of partition p for n = 8p + 4t + k. SRAM 32 + 2b + h of the client FIFO is bank b,
 half h (h = 0 holds bits 127 to 0).
+
+Bits that the table does not name read as 0 and ignore writes. After ``rst_n`` the counters, FIFO_PEAK, STATUS
+bits 2:0, BIST_FAIL_LO, BIST_FAIL_HI and BIST_CYCLES read 0, also after a finished BIST run. CONTROL and
+SCRATCH reset to 0 with ``axi_aresetn``.
 
 FIFO_PEAK is new in release 1.2. In earlier releases offset 0x030 is unmapped. The IDCODE version is 1 in
 releases 1.0 and 1.1, 2 in release 1.2 and 3 in release 2.0.
@@ -344,6 +348,12 @@ a read served in the first cycle after the release of ``rst_n`` returns 0. ``axi
 leave FIFO_PEAK as it is, and the first read after either returns the peak since the last ``rst_n`` or
 clear. A BIST run empties the FIFO without clearing FIFO_PEAK.
 
+The cycles of this section and of the counters hold for the chip and for a netlist simulation with its clock
+tree. ``axi_clk`` comes from a register on ``clk``, so a zero-delay simulation of the RTL can run the AXI
+registers after the ``clk`` registers at an edge that the two clocks share. In a zero-delay simulation of the
+RTL a read served at an edge that ``axi_aclk`` shares with ``clk`` can return the counters, STATUS, BIST_CYCLES
+and FIFO_PEAK as they are one ``clk`` cycle later than this section gives.
+
 TAP
 ===
 
@@ -378,13 +388,16 @@ Data registers shift least significant bit first. Instruction and data registers
 
 The BIST data register captures busy in bit 0, done in bit 1, pass in bit 2, 0 in bit 3 and the 36 fail bits
 in bits 39 to 4. Pass and the fail bits read as 0 until done is 1. Its bit 0 is the run request when updated,
-and a run starts on each change of the updated bit from 0 to 1 that arrives while no run is in progress. The
-SCAN_MODE register sets ``test_mode`` when updated and captures its current value. Test-Logic-Reset, reached
-by ``trst_n`` or by TMS, clears SCAN_MODE and the BIST request and selects IDCODE.
+and a run starts on each change of the updated bit from 0 to 1 that arrives while no run is in progress. From
+such a change, done, pass and the fail bits read as 0 until a run ends. A capture after ``rst_n`` falls reads
+either the status from before the reset or the cleared one. The SCAN_MODE register sets ``test_mode`` when
+updated and captures its current value. Test-Logic-Reset, reached by ``trst_n`` or by TMS, clears SCAN_MODE and
+the BIST request and selects IDCODE.
 
 ``test_mode`` reaches ``clk`` through a synchronizer of two rising-edge registers: an update of SCAN_MODE
 acts from the second rising edge of ``clk`` after the ``tck`` edge that made it, neither earlier nor later.
-The same holds for the BIST request.
+The same holds for the BIST request. A request that reaches ``clk`` while ``rst_n`` is low, or before the third
+rising edge of ``clk`` after ``rst_n`` rises, starts no run, and the bit must be written 0 and then 1 again.
 
 BIST run
 ========
@@ -393,15 +406,20 @@ A run proceeds as follows:
 
 1. The request crosses into ``clk`` and BIST busy is set.
 2. ``client_ready`` falls after the next ``client_last``. If no frame boundary comes within 4,096 cycles, the
-   frame in progress is closed as a short frame.
+   frame in progress is closed as a short frame. A frame that already has 474 beats is complete. It is not
+   counted again, and its beats up to ``client_last`` are discarded after the run. With no frame in progress, a
+   first beat can still be taken at the edge after the one that sets busy, and that frame then runs to its
+   end. Without such a beat, ``client_ready`` is 0 from that edge on.
 3. The controller waits until the client FIFO is empty, every committed frame has left the line and every
    partition reports ``in_free``, and then 16 cycles more.
 4. The fail bits are cleared in one cycle with ``bist_mode`` set, and March C- runs on all 36 SRAMs at once
    for 2,560 cycles.
 5. After 64 cycles for the last results, ``bist_mode`` is cleared and the FIFO pointers are reset. The
-   partitions clear their triangle states and accumulators while ``bist_mode`` is set.
+   partitions clear their triangle states and accumulators while ``bist_mode`` is set. The distributor and
+   the sequencer keep their round-robin position, so the first frame after the run goes to the next
+   partition in turn.
 6. 32 cycles later done is set, and pass is set when no fail bit is set. BIST_CYCLES holds the cycles from
-   step 1 to step 6.
+   step 1 to step 6. ``client_ready`` rises at the edge after the one that sets done.
 
 An idle block completes a run in 2,676 cycles.
 
@@ -438,7 +456,9 @@ release and the edge from which ``test_mode`` acts, if that is earlier than the 
        affected.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and ``test_mode`` and the BIST request are
-       cleared. A BIST run in progress runs to its end, and its result stays readable.
+       cleared. A BIST run in progress runs to its end, and its result stays readable. ``trst_n`` has no
+       synchronizer. The TAP follows ``tms`` from the first rising edge of ``tck`` after the release, and ``tms``
+       must be 1 while ``trst_n`` rises.
 
 Contention
 ==========

@@ -286,7 +286,8 @@ a free triangle on ``in_free``. The frame bus is broadcast to all four partition
 each, and is pipelined along the spine. The output sequencer starts the drains in frame order, back to back, so
 that the line carries 511 beats a frame without a gap while frames are ready. The partitions' output buses are
 combined by OR, because a partition drives zeros while it does not drain, and every partition has the same
-pipeline depth to the line pins.
+pipeline depth to the line pins. The data stages of that pipeline have no reset, so the line register takes
+the combined data only together with its valid, and ``line_data`` stays 0 after a reset of any length.
 
 Latency and pacing
 ------------------
@@ -297,8 +298,10 @@ beat leaves within 2,300 cycles of its last client beat.
 A frame that finds the line free has a fixed latency D from the cycle in which its 474th beat is written
 into the client FIFO (its commit) to its last line beat. It is made of the FIFO and bus pipelines, the pass,
 the write-back, the drain's 511 beats and the output pipeline, and measures 1,574 cycles for partitions 0
-and 2 and 1,575 for partitions 1 and 3, which take the frame bus one stage later. A frame that finds
-the line busy waits for the frames before it, each of which occupies the line for 511 cycles.
+and 2 and 1,575 for partitions 1 and 3, which take the frame bus one stage later. D and the 2,300-cycle bound
+count ``clk`` edges from the edge at which the client beat is taken (the 474th for D, the frame's last for the
+bound) to the edge that ends the cycle in which ``line_last`` is 1. A frame that finds the line busy waits for
+the frames before it, each of which occupies the line for 511 cycles.
 
 The client interface keeps the line backlog B, the number of cycles until the line will have sent every
 committed frame. B falls by one every cycle down to 0, and at a commit it becomes max(B + 510, D_FIXED), with
@@ -373,8 +376,11 @@ Clocks, resets and modes
 
 ``axi_clk`` is derived from ``clk`` with a fixed phase, so paths between the two domains are synchronous and
 are timed. Only the TAP's ``tck`` domain is asynchronous. The test and BIST requests cross from ``tck`` into
-``clk`` through two-stage synchronizers, and the BIST status crosses back as held data qualified by a
-synchronized flag.
+``clk`` through two-stage synchronizers. The BIST status crosses back as three flags, busy, pass and fail,
+each through a synchronizer of its own. Pass and fail never change together, so a capture sees a run's
+outcome either before or after a change. The fail bits come from a copy that changes only where fail rises,
+at least 2,676 cycles after fail was last cleared, and that a core reset leaves as it is, and the TAP takes them
+only while it sees fail.
 
 .. list-table::
    :header-rows: 1
