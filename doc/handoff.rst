@@ -207,7 +207,8 @@ The access of a data register field is ``capture`` (loaded in Capture-DR) or ``u
 register in Update-DR). The access of a register field is ``read`` or ``write``. A read field whose source is
 a constant reads that value, and a field that the interface gives as reading a fixed value (FIFO_PEAK bits
 31:10 read as 0) must be that constant in the RTL. Signal names are those of the module that holds the
-register, so the BIST register's fields carry the TAP's synchronized copies of busy and done.
+register, so the BIST register's fields carry the TAP's names: its synchronized busy, the pass and done that it
+shows, and the BIST controller's held copy of the fail bits.
 
 Manifest
 ========

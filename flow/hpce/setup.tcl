@@ -89,11 +89,13 @@ set scan_restitch_after_tree 1
 set scan_clock_roots {u_clock_reset.u_clock_mux.u_mux}
 
 # timing
-# Setup is repaired to a 20 ps margin. At none, the final layout met its own timing by 1.4 ps, and
+# Setup is repaired to a 30 ps margin. At none, the final layout met its own timing by 1.4 ps, and
 # flat timing with the partitions' parasitics missed the AXI write data inputs by 2.9 ps. At 10 ps,
 # flat timing missed four line outputs by up to 2.0 ps: their budget counts from a drain register in
-# a partition, whose clock the partition's view gives 14 ps later than its extracted tree does.
-set setup_margin 20
+# a partition, whose clock the partition's view gives 14 ps later than its extracted tree does. At
+# 20 ps, flat timing missed client_data[86] by 0.2 ps: the client budgets count from the mean clock
+# arrival over every register, which the partitions' registers put 20 ps later than the top's own.
+set setup_margin 30
 # The first mode is the mission mode, whose constraints the flow reads at every stage. Shift is
 # timed beside it from the clock tree on, for hold. Capture, memory test and JTAG run on the
 # mission mode's clocks and budgets and are left to sign-off, where each mode has a session of its
