@@ -125,12 +125,13 @@ module hpce_output_sequencer (
     merge_data <= west_data | east_data;
   end
 
-  // line registers, cleared from the first edge inside reset. The data stages have no reset and can
-  // still carry a beat whose valid a short reset has cleared, so the line data takes the merge only
-  // with its valid. The frame count has a register of its own, so that the line registers drive the
-  // ports alone and stay at the east edge.
+  // line registers, cleared from the first edge inside reset and for one more edge with the local
+  // copy, which clears the stages in front of them one edge late. In test mode a pulse can span a
+  // single edge, and the merge stage would otherwise hand on a beat of the lost frame. The data stages
+  // have no reset, so the line data takes the merge only with its valid. The frame count has a
+  // register of its own, so that the line registers drive the ports alone and stay at the east edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || reset) begin
       line_valid <= 1'b0;
       line_first <= 1'b0;
       line_last <= 1'b0;
