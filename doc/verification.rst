@@ -74,7 +74,8 @@ with ``line_first`` and ``line_last`` in place. The checks below are active in e
    * - check
      - rule
    * - line data
-     - every beat equals the model's beat, and ``line_data`` is 0 while ``line_valid`` is 0
+     - every beat equals the model's beat, and ``line_data`` is 0 in every cycle in which ``line_valid`` is
+       not 1, in reset too, from the first edge of ``clk`` in the power-on reset
    * - framing
      - 511 consecutive beats a frame, ``line_first`` on the first and ``line_last`` on the last only
    * - latency
@@ -99,7 +100,8 @@ with ``line_first`` and ``line_last`` in place. The checks below are active in e
    * - ``tdo``
      - 0 outside Shift-IR and Shift-DR, following the TAP state from ``tms``
    * - BIST status
-     - STATUS never shows pass without done
+     - STATUS never shows pass without done. No capture of the BIST register shows pass or a fail bit without
+       done, or done without pass, since the SRAM model has no faults
    * - unknown values
      - after the first reset, ``client_ready``, the line framing, ``axi_aclk`` and the AXI handshake outputs
        are never X or Z
@@ -108,7 +110,8 @@ with ``line_first`` and ``line_last`` in place. The checks below are active in e
 
 A run ends with ``BENCH PASS`` as its last line when no check failed. A failure prints a ``BENCH FAIL`` line
 with the time, the cycle and the expected and actual values, and the run ends with an error. A watchdog ends
-any run that passes 40 us of simulated time, or 100 us in the ``counters`` run.
+any run that passes 40 us of simulated time, 60 us in the ``tap_reset`` and ``bist_status`` runs, or 100 us in
+the ``counters`` run.
 
 The bench's encoder model is compared with the reference vectors in the workload run before any traffic is
 sent, and the workload run sends the three vector frames first.
@@ -146,9 +149,17 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
        Then a BIST run on the idle block is cut by ``rst_n`` 1,200 cycles after its request, during March
        C-. STATUS, BIST_FAIL_LO, BIST_FAIL_HI and BIST_CYCLES read 0 and the BIST register captures 0, the
        request bit still set in the TAP starts no run, two frames after the reset are exact, and a new
-       request passes in 2,676 cycles.
+       request passes in 2,676 cycles. The run then continues with the steps of ``line_reset_pulse``, because
+       sign-off takes at most twelve runs.
      - Reset requirements for ``rst_n``, including a BIST run in progress. Review case of the divider reset
        (``axi_aclk`` phases).
+   * - ``line_reset_pulse``
+     - ``rst_n`` low across one, two and three rising edges of ``clk``, each with a frame on the line and the
+       client in mid-frame, first with ``test_mode`` 0 and then with SCAN_MODE set, where no synchronizer
+       stretches the pulse. The frame on the line is lost, so the line framing stays 0 for the next 474
+       cycles, and the frames after each pulse are exact, the first client beat after it starting a new
+       frame.
+     - Reset requirements for ``rst_n`` with short pulses. ``line_data`` at 0 without ``line_valid``.
    * - ``axi_reset``
      - ``axi_aresetn`` alone with a write and a read outstanding, whose responses are held back. Neither
        completes. A read of SCRATCH (reset value 0) and a write of CONTROL are offered in the first cycle after
@@ -158,8 +169,17 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
      - SCAN_MODE set, then ``trst_n`` alone in the middle of an IR scan, and an IDCODE scan right after;
        ``test_mode`` reads 0 in STATUS. A BIST run is requested on the idle block and ``trst_n`` is pulsed again
        during it. The run ends with pass after exactly 2,676 cycles, and its result is read through the TAP
-       with the request bit shifted in as 1, which must start a new run.
+       with the request bit shifted in as 1, which must start a new run. The run then continues with the
+       steps of ``bist_status``.
      - Reset requirements for ``trst_n``.
+   * - ``bist_status``
+     - A run requested and polled through the TAP until it passes. The request bit is written 0 and then 1
+       in a scan that leaves Update-DR for Select-DR-Scan, so the next capture comes two ``tck`` edges after
+       the update. That capture must read done and pass 0, and the polls on this shortest path continue until
+       the run ends with done and pass. Then nine captures with ``rst_n`` falling 1.5 to 41.5 ns before the
+       capture edge, in steps of 5 ns, each after a passing run, must read that run's status
+       (0x0000000006) or 0.
+     - BIST status in the TAP at the start of a run and across ``rst_n``, the same as in STATUS.
    * - ``registers``
      - Every register. ID and CONFIG values (0x48504345 and 0x06400044), SLVERR and no effect on writes to read-only registers, SLVERR and
        read data 0 at five unmapped offsets, all 16 write strobes in each order of address and data, a read and
@@ -222,6 +242,10 @@ The bench takes these readings where the specification leaves room.
   poll that sees done, plus 64.
 * ``rst_n`` clears BIST_CYCLES together with the rest of the result of a run that it cuts short.
 * The BIST request bit that is still set in the TAP after ``rst_n`` is not a new request.
+* ``line_data`` is 0 from the first edge of ``clk`` in reset, because ``line_valid`` is 0 from then on. Before
+  the first edge of the power-on reset both may be unknown.
+* A frame in flight at ``rst_n`` is lost for good, so the line carries no beat in the 474 cycles after a reset
+  of any length, the least time in which a new frame can be taken.
 
 Figures
 =======

@@ -354,9 +354,6 @@ module hpce_tb;
           if (line_first !== 1'b0 || line_last !== 1'b0) begin
             fail("line_first or line_last without line_valid");
           end
-          if (line_data !== '0) begin
-            fail("line_data is not zero while line_valid is 0");
-          end
         end
       end
 
@@ -386,6 +383,24 @@ module hpce_tb;
           client_last <= 1'($urandom);
         end
       end
+    end
+  end
+
+  // line_data is zero in every cycle without line_valid, in reset too. The check starts after the
+  // first clk edge in reset, because the outputs may be unknown before reset has acted.
+  bit line_defined = 1'b0;
+  longint last_reset_edge = -2;
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (started && line_defined && line_valid !== 1'b1 && line_data !== '0) begin
+      fail($sformatf("line_data is %h with line_valid %b after clk edge E + %0d, E the last of %0d edges in reset",
+                     line_data, line_valid, cycle - 1 - last_reset_edge, reset_edges));
+    end
+    if (rst_n !== 1'b1) begin
+      reset_edges = (last_reset_edge == cycle - 1) ? reset_edges + 1 : 1;
+      last_reset_edge = cycle;
+      line_defined <= 1'b1;
     end
   end
 
@@ -838,6 +853,20 @@ module hpce_tb;
   longint bist_request_cycle;
   longint bist_done_cycle;
 
+  localparam logic [39:0] BIST_PASSED = 40'h6;
+
+  // The SRAM model has no faults, so a run can only pass, and done without pass is a wrong capture
+  // like pass or a fail bit without done.
+  task automatic check_bist_capture(input logic [39:0] status);
+    if ($isunknown(status)) begin
+      fail($sformatf("BIST register captures %h", status));
+    end else if (status[1] && status[39:2] != BIST_PASSED[39:2]) begin
+      fail($sformatf("BIST register captures %h: done without pass", status));
+    end else if (!status[1] && status[39:2] != '0) begin
+      fail($sformatf("BIST register captures %h: pass or a fail bit without done", status));
+    end
+  endtask
+
   task automatic tap_bist(input bit request, output logic [39:0] status);
     logic [63:0] captured;
 
@@ -846,6 +875,24 @@ module hpce_tb;
     end
     tap_dr_scan(40, {63'b0, request}, captured);
     status = captured[39:0];
+    check_bist_capture(status);
+  endtask
+
+  // A poll on the shortest path, from Select-DR-Scan. Update-DR is left for Select-DR-Scan again,
+  // so the next capture comes two tck edges after the update, unless stop is set and the capture
+  // shows a passing run.
+  task automatic tap_bist_poll(input bit request, input bit stop, output logic [39:0] status);
+    logic unused;
+
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 40; i++) begin
+      tap_step(i == 39, i == 0 ? request : 1'b0, status[i]);
+    end
+    tap_step(1'b1, 1'b0, unused);
+    -> tap_dr_update;
+    tap_step(!(stop && status === BIST_PASSED), 1'b0, unused);
+    check_bist_capture(status);
   endtask
 
   task automatic bist_request();
@@ -954,6 +1001,7 @@ module hpce_tb;
     trst_n = 1'b0;
     repeat (3) @(posedge tck);
     #(2.0);
+    tms = 1'b1;
     trst_n = 1'b1;
     ir_current = IR_IDCODE;
     tap_step(1'b0, 1'b0, unused);
@@ -1838,6 +1886,157 @@ module hpce_tb;
     check_counters();
   endtask
 
+  // rst_n pulses with a frame on the line
+  task automatic line_pulse(input int edges);
+    queue_frames(4, PAYLOAD_BEATS);
+    wait (line_busy && line_beat >= 100 && line_beat < 400 && client_has_frame);
+    core_reset_pulse(edges);
+
+    // the frame on the line is lost, and the next one needs at least a whole frame of client beats
+    for (int i = 1; i <= PAYLOAD_BEATS; i++) begin
+      @(posedge clk);
+      if (line_valid !== 1'b0 || line_first !== 1'b0 || line_last !== 1'b0) begin
+        fail($sformatf("line framing set %0d clk edges after an rst_n pulse across %0d edges", i, edges));
+        break;
+      end
+    end
+
+    wait_client_ready(200);
+    wait_drained(30000);
+    if (frames_out == 0) begin
+      fail($sformatf("no frame on the line after an rst_n pulse across %0d edges", edges));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_line_reset_pulse();
+    logic captured;
+    logic [31:0] status;
+
+    for (int edges = 1; edges <= 3; edges++) begin
+      line_pulse(edges);
+    end
+
+    // test mode passes rst_n straight to the registers, so the pulse is not stretched
+    tap_scan_mode(1'b1, captured);
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b1) begin
+      fail("STATUS.test_mode is not 1 with SCAN_MODE set");
+    end
+    for (int edges = 1; edges <= 3; edges++) begin
+      line_pulse(edges);
+    end
+    tap_scan_mode(1'b0, captured);
+    repeat (20) @(posedge axi_aclk);
+    reg_read(REG_STATUS, status, OKAY);
+    if (status[3] !== 1'b0) begin
+      fail("STATUS.test_mode is not 0 with SCAN_MODE clear");
+    end
+  endtask
+
+  localparam int RESET_PHASES = 9;
+
+  // One BIST capture with rst_n falling lead ns before the capture edge, which is the third rising
+  // edge of tck from Run-Test/Idle. The request bit is written 1.
+  task automatic bist_capture_in_reset(input real lead, output logic [39:0] status);
+    logic unused;
+    logic [63:0] captured;
+
+    tap_step(1'b0, 1'b0, unused);
+    fork
+      begin
+        #(3.0 * (tck_low + tck_high) - lead);
+        rst_n = 1'b0;
+        repeat (16) @(posedge clk);
+        #(0.23);
+        rst_n = 1'b1;
+      end
+      tap_dr_scan(40, 64'h1, captured);
+    join
+    status = captured[39:0];
+    check_bist_capture(status);
+  endtask
+
+  task automatic run_bist_status();
+    logic [39:0] status;
+    logic [31:0] value;
+    logic unused;
+    bit busy_seen;
+    int polls;
+    longint start;
+
+    // a run left by an earlier step ends first, and the request bit is cleared
+    tap_bist(1'b0, status);
+    start = cycle;
+    do begin
+      reg_read(REG_STATUS, value, OKAY);
+    end while (value[0] === 1'b1 && cycle - start < BIST_LIMIT);
+    if (value[0] !== 1'b0) begin
+      fail("an earlier BIST run did not end");
+    end
+
+    // a first run, polled through the TAP
+    bist_request();
+    do begin
+      tap_bist(1'b1, status);
+    end while (status[1] !== 1'b1 && cycle - bist_request_cycle < BIST_LIMIT);
+    if (status !== BIST_PASSED) begin
+      fail($sformatf("the first BIST run ends with %h, expected %h", status, BIST_PASSED));
+    end
+
+    // the request is written 0 and then 1, and polled without a pass through Run-Test/Idle
+    tap_bist(1'b0, status);
+    tap_step(1'b1, 1'b0, unused);
+    tap_bist_poll(1'b1, 1'b0, status);
+    bist_request_cycle = tap_update_cycle;
+    polls = 0;
+    forever begin
+      tap_bist_poll(1'b1, 1'b1, status);
+      if (polls == 0 && status[2:1] !== 2'b00) begin
+        fail($sformatf("BIST register captures %h two tck edges after the request, expected done and pass 0",
+                       status));
+      end
+      polls++;
+      if (status === BIST_PASSED) begin
+        break;
+      end
+      if (cycle - bist_request_cycle > BIST_LIMIT) begin
+        fail($sformatf("BIST not done %0d cycles after the request", BIST_LIMIT));
+        tap_reset_by_tms();
+        break;
+      end
+    end
+    if (status !== BIST_PASSED) begin
+      fail($sformatf("the second BIST run ends with %h after %0d polls, expected %h", status, polls,
+                     BIST_PASSED));
+    end
+    reg_read(REG_STATUS, value, OKAY);
+    if (value[2:0] !== 3'b110) begin
+      fail($sformatf("STATUS reads %h after the second run, expected done and pass", value));
+    end
+    reg_expect(REG_BIST_CYCLES, IDLE_BIST_CYCLES);
+
+    // Captures across rst_n, which falls from 1.5 to 41.5 ns before the capture edge, over the two
+    // tck edges before it. Each capture scan requests the run whose result the next one reads, and
+    // the request bit is cleared again during that run.
+    tap_bist(1'b0, status);
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      real lead;
+
+      lead = 1.5 + 5.0 * phase;
+      bist_capture_in_reset(lead, status);
+      bist_request_cycle = tap_update_cycle;
+      if (status !== BIST_PASSED && status !== '0) begin
+        fail($sformatf("BIST register captures %h with rst_n falling %0.1f ns before the capture, expected %h or 0",
+                       status, lead, BIST_PASSED));
+      end
+      tap_bist(1'b0, status);
+      wait_bist_done(BIST_LIMIT + 2000, busy_seen);
+    end
+    check_counters();
+  endtask
+
   // FIFO_PEAK, judged from the ports alone
   localparam int FIFO_DEPTH = 512;
   localparam int PEAK_SETTLE = 64;
@@ -2254,8 +2453,11 @@ module hpce_tb;
     real limit_us;
 
     limit_us = 40.0;
-    if ($value$plusargs("test=%s", name) && name == "counters") begin
+    void'($value$plusargs("test=%s", name));
+    if (name == "counters") begin
       limit_us = 100.0;
+    end else if (name == "tap_reset" || name == "bist_status") begin
+      limit_us = 60.0;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run did not finish within %0.0f us", limit_us));
@@ -2339,9 +2541,17 @@ module hpce_tb;
       "workload": run_workload();
       "bursts": run_bursts();
       "frame_length": run_frame_length();
-      "core_reset": run_core_reset();
+      // sign-off takes twelve runs at most, so the core_reset run also takes the short rst_n pulses and
+      // the tap_reset run the BIST status steps
+      "core_reset": begin
+        run_core_reset();
+        run_line_reset_pulse();
+      end
       "axi_reset": run_axi_reset();
-      "tap_reset": run_tap_reset();
+      "tap_reset": begin
+        run_tap_reset();
+        run_bist_status();
+      end
       // sign-off takes twelve runs at most, so the registers run also takes FIFO_PEAK
       "registers": begin
         run_registers();
@@ -2356,6 +2566,8 @@ module hpce_tb;
       "bist_traffic": run_bist_traffic();
       "bist_stall": run_bist_stall();
       "bist_late_last": run_bist_late_last();
+      "line_reset_pulse": run_line_reset_pulse();
+      "bist_status": run_bist_status();
       "test_mode_start": run_test_mode_start();
       "fifo_peak": run_fifo_peak();
       default: fail($sformatf("unknown test %s", test));
