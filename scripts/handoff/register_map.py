@@ -403,7 +403,8 @@ def check(document, tap, bist, march_cycles, fail_layout, registers):
         label = documented.get((lsb, msb))
         if label is None:
             continue
-        short = re.sub(r"^bist_|_seen$", "", source)
+        # the TAP's names: bist_ and held_ prefixes, _seen (synchronized) and _view (shown) suffixes
+        short = re.sub(r"^(bist_)?(held_)?|_(seen|view)$", "", source)
         if source.startswith("0x"):
             compare(f"BIST register {field_name(lsb, msb)}", source, f"0x{int(label.split()[-1], 0):x}")
         elif short not in label and not (short == "result" and "fail" in label):
