@@ -681,7 +681,7 @@ kinds out of reach.
 
 Every gate input is tied to a tie-low cell of its island, at most 20 pins a tie cell, and every gate output
 is left open, so spare gates never switch. A spare flop's data input is tied to the island's tie-high cell.
-Tied low, the two spare flops on the AXI clock had a next state that sign-off's equivalence check left
+Tied low, the spare flops on the AXI clock had a next state that sign-off's equivalence check left
 undecided, and tied high they are proved. Spare instances are named
 ``spare_iNN_KIND_N`` (island, kind, index), so that a later frozen table can name them as ``spare*``. Spare
 gates, their tie cells and their tie nets are marked do-not-touch, so that no repair sizes, buffers or
@@ -695,7 +695,7 @@ within 20 um (Manhattan) is removed, and its island goes without a flop. Standin
 chains out to it: the rows that close gaps in the chain order moved 285 working flops, some by 200 um, on
 the first build, and the clock tree's moves then left hops over 25 um. In a partition flops lie everywhere
 and every spare flop stays. At the top the south corridor, the outer ends of the strips and parts of the
-spine hold no flops, and 14 of the 34 islands keep theirs, two of them on ``axi_clk``.
+spine hold no flops, and 11 of the 34 islands keep theirs, one of them on ``axi_clk``.
 
 Revision field
 --------------
@@ -706,7 +706,7 @@ its net is the output of one of them while the other's output is open. Synthesis
 name. After global placement each bit's unused cell is moved beside the used one, and both are marked
 do-not-touch with their nets, so that the pair stands together next to the capture logic of the TAP's data
 register. A metal-only change then sets the version by moving each bit's connection to the other cell of its
-pair. Release 2.0 reads version 3 (0x34850001): bits 0 and 1 on their tie-high cells, bits 2 and 3 on their
+pair. Releases 2.0 and 2.1 read version 3 (0x34850001): bits 0 and 1 on their tie-high cells, bits 2 and 3 on their
 tie-low cells.
 
 Engineering changes

@@ -272,7 +272,7 @@ Mutants
 Sign-off draws mutants over the RTL of each level and runs the bench against each one: 30 over all logic
 and 20 more in control logic, at each level (``signoff run signoff/NAME.toml --only mutants``). The
 partition's draw is judged with this bench too, on ``dut.u_partition0``, with every partition carrying the
-mutant. The survivors below are those of the default draws on the RTL of release 2.0, with FIFO_PEAK and the
+mutant. The survivors below are those of the default draws on the RTL of release 2.1, with FIFO_PEAK and the
 revision cells. None of them is caught, and none can be. Each was checked in three ways, with the tools in
 ``tests/mutants``, which ``make check-mutant-evidence`` runs (see Running the evidence below).
 
@@ -369,7 +369,7 @@ dropped. The partition's draw is the same as before.
      - change
      - why no input shows it, and how that is checked
    * - 94
-     - ``hpce_bist_controller.sv:102``: ``state == CLEAR`` stuck at 0 in ``command_mode``, so
+     - ``hpce_bist_controller.sv:105``: ``state == CLEAR`` stuck at 0 in ``command_mode``, so
        ``bist_mode`` rises one cycle late
      - The clear cycle gives no memory command (``bist_ce`` is 0), the wrappers clear their fail bits on
        ``bist_clear`` alone, and the block is empty then, so the traffic side gives none either. The
@@ -833,8 +833,8 @@ partition's target takes about 12 s and the top's about 35 s, chain traces inclu
 Results
 -------
 
-The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.0
-(run R25, partition DEF 8168e71349e80d3b and top DEF 562aecdb373198a4).
+The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.1
+(run R26, partition DEF 8168e71349e80d3b and top DEF d3ee1dab246b4cb1).
 
 .. list-table::
    :header-rows: 1
@@ -844,7 +844,7 @@ The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the 
      - top
    * - islands, spare cells
      - 16, 736
-     - 34, 352
+     - 34, 351
    * - farthest row point from an island centre
      - 35.5 um (96,411 points on 1,581 rows)
      - 37.0 um (219,682 points on 2,900 rows)
@@ -856,26 +856,26 @@ The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the 
      - 216.8 um
    * - tied inputs, open outputs
      - 1,344, 592
-     - 624, 306
+     - 623, 306
    * - islands with spare flops
      - 16 of 16
-     - 12 of 34
+     - 11 of 34
    * - spare flops on ``clk``, on the AXI clock
      - 80, 0
-     - 10, 2
+     - 10, 1
    * - spare flops on the chains
      - 80 of 80
-     - 12 of 12
+     - 11 of 11
    * - misses
      - 0
      - 0
 
 The top's 22 islands without flops lie where fewer than 8 working flops stand within 20 um (the south
 corridor, the outer ends of the strips and parts of the spine), and the build's list
-(``reports/spare_flops_removed.txt``) names their flops. The two AXI-clocked flops are those of islands 0
-and 23, at most 5.8 um from an AXI register.
+(``reports/spare_flops_removed.txt``) names their flops. The AXI-clocked flop is that of island 23, 5.2 um from an
+AXI register.
 
-The revision cells of the top read version 3, each pair at most 1.03 um apart and next to the flop of
+The revision cells of the top read version 3, each pair 0.16 um apart and next to the flop of
 ``u_tap.dr_shift`` that captures its bit:
 
 .. list-table::
@@ -888,24 +888,24 @@ The revision cells of the top read version 3, each pair at most 1.03 um apart an
      - nearest ``u_tap.dr_shift`` flop
    * - 0
      - high
-     - (352.16, 186.70)
-     - (352.32, 186.70)
-     - 0.3 um
+     - (276.67, 183.19)
+     - (276.83, 183.19)
+     - 0.7 um
    * - 1
      - high
-     - (352.49, 186.70)
-     - (352.75, 186.98)
-     - 0.6 um
+     - (277.10, 184.00)
+     - (277.26, 184.00)
+     - 0.3 um
    * - 2
      - low
-     - (351.84, 186.70)
-     - (352.00, 186.70)
-     - 0.3 um
+     - (276.83, 185.62)
+     - (276.99, 185.62)
+     - 0.8 um
    * - 3
      - low
-     - (283.15, 186.17)
-     - (282.12, 186.17)
-     - 1.0 um
+     - (275.59, 186.44)
+     - (275.43, 186.44)
+     - 0.8 um
 
 Failing inputs
 --------------

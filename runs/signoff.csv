@@ -2,19 +2,19 @@ name,figure,value
 hpce,bench_bist_cycles,3981
 hpce,bench_frame_cycles,511
 hpce,bench_latency_cycles,1796
-hpce,cell_area_um2,2635.96
+hpce,cell_area_um2,2637.65
 hpce,core_area_um2,232240
 hpce,die_area_um2,234369
-hpce,excepted_endpoints,5350
+hpce,excepted_endpoints,5360
 hpce,exceptions,61
-hpce,hold_slack_ns,0.012168
+hpce,hold_slack_ns,0.011816
 hpce,max_delays_ns,11.92
 hpce,period_ns,0.64
-hpce,power_mw,499.32
-hpce,setup_slack_ns,0.028566
-hpce,synth_cells,10473
-hpce,timed_endpoints,46869
-hpce,wire_length_um,453783
+hpce,power_mw,499.124
+hpce,setup_slack_ns,0.039101
+hpce,synth_cells,10427
+hpce,timed_endpoints,47254
+hpce,wire_length_um,451220
 hpce_partition,bench_bist_cycles,3981
 hpce_partition,bench_frame_cycles,511
 hpce_partition,bench_latency_cycles,1796
