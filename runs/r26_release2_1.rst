@@ -105,7 +105,8 @@ Sign-off's mutant check drew the same survivors as in R25: partition 1, 6, 24 (a
 the control draw), top 3, 12, 15, 23 (and 94, 99, 100, 108 of control). The new request flag of the TAP was
 drawn once (top mutant 16, ``!pass_seen`` stuck at 1) and the tap_reset run caught it. The evidence for each
 survivor passed in the same run. DRC ran on sign-off's default draw of windows (82 of the partition's 408
-and 480 of the top's 2,400).
+and 480 of the top's 2,400). The partition's GDS equals release 2.0's (b49770f7596b831b), whose draws with
+seeds 1 to 4 passed in R25; the new top ran on the default draw alone.
 
 ``make ci`` from a clean clone of commit ab0c361, with an empty HOME (``env -i``), took 29.9 minutes beside
 the partition's and the top's sign-off runs and exited 0.
