@@ -73,12 +73,12 @@ Clean make signoff
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once, as one command, from a clean clone of commit ab0c361 with
 an empty build folder, on this machine's 15 cores, and ran for 172 minutes (2:51:54; largest process 20 GB).
-Every sign-off run, own check, equivalence check and part of the mutant evidence passed, and the command
+Every sign-off run, own check, equivalence check and every part of the mutant evidence (proofs, probe bench and
+co-simulation) passed, and the command
 exited 2 at its last step, the hand-off: its register map compares the RTL's field names of the BIST
 register with the interface, and did not read the TAP's new names. Commit 439997f taught it ``held_`` and
 ``_view``, and ``make handoff`` in the same clone, pulled to that commit, then wrote the hand-off in 47 s
-and exited 0. The
-partition's final DEF and GDS equal release 2.0's, and the top's DEF (d3ee1dab246b4cb1) and GDS
+and exited 0. The partition's final DEF and GDS equal release 2.0's, and the top's DEF (d3ee1dab246b4cb1) and GDS
 (5edc71345185a9b1) equal those of the project's own build of the same commit. From its output:
 
 .. code-block:: text
@@ -97,8 +97,7 @@ partition's final DEF and GDS equal release 2.0's, and the top's DEF (d3ee1dab24
    hand-off: 28 files in build/handoff, commit 439997f89b91, 1 paths modified     (make handoff, 439997f)
 
 The one modified path of the hand-off is ``runs/signoff.csv``, which ``--record`` rewrites. The clone lay
-outside the project's folder, so sign-off had no locked limits to compare (lock not
-applicable); ``signoff lock`` in the project's own checkout reported both locked files unchanged (LOCK PASS).
+outside the project's folder, so sign-off had no locked limits to compare (lock not applicable); ``signoff lock`` in the project's own checkout reported both locked files unchanged (LOCK PASS).
 The whole output of each sign-off run is in ``signoff_hpce_partition.txt`` and ``signoff_hpce.txt``.
 
 Sign-off's mutant check drew the same survivors as in R25: partition 1, 6, 24 (and 91, 93, 95, 99, 111 of
