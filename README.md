@@ -109,8 +109,8 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views (`doc/handoff.rst`) |
 
 `make ci` took 29.9 minutes from a clean clone of commit ab0c361 on this machine's 15 cores, with an empty
-HOME, beside R26's sign-off runs, and exited 0 (earlier commits: 29.0 minutes for bc57835 beside a sign-off
-run, 39.5 minutes for 1b2cdf5 beside a sign-off run, 23.5 minutes unloaded for 593c030). `make signoff` from a
+HOME, beside R26's sign-off runs, and exited 0, and 30.3 minutes for d973436 with nothing beside it (earlier
+commits: 29.0 minutes for bc57835 beside a sign-off run, 39.5 minutes for 1b2cdf5 beside a sign-off run, 23.5 minutes unloaded for 593c030). `make signoff` from a
 clean checkout of commit ab0c361 (R26) ran for 172 minutes (largest process 20 GB), with SIGNOFF PASS at both
 levels, every own check passing and the mutant survivors' evidence passing, and exited 2 at the hand-off,
 which commit 439997f mended (`make handoff` then exited 0 in 47 s). Release 2.0's run of commit bc57835 (R25)
