@@ -71,14 +71,14 @@ reason = "the registers are 32-bit words, so address bits 1:0 select nothing, an
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.scan_mode", "u_tap.bist_request", "u_bist_controller.busy", "u_bist_controller.pass", "u_bist_controller.fail"]
-reason = "test mode and the BIST request cross from tck into clk, and the BIST busy flag and a run's outcome back into tck, through two-stage synchronizers; the outcome is two flags, pass and fail, that never change together"
+from = ["u_tap.scan_mode", "u_tap.bist_request", "u_bist_controller.request_taken", "u_bist_controller.busy", "u_bist_controller.pass", "u_bist_controller.fail"]
+reason = "test mode and the BIST request cross from tck into clk, and the taken request, the BIST busy flag and a run's outcome back into tck, through two-stage synchronizers; the outcome is two flags, pass and fail, that never change together; the controller clears them at the clk edge that takes a request, and the TAP hides them from the request until one tck edge after it sees the request taken, so it never shows an outcome from before the request, however long tck stops"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_controller.held_result"]
 to = ["u_tap.dr_shift"]
-reason = "the TAP's copy of the fail bits is loaded only at the clk edge that sets fail, at least 2,676 clk cycles (1.7 us) after fail was last cleared, against two tck periods (40 ns) for the TAP to see it clear, and no reset changes the copy; the TAP captures it only while its synchronized fail flag is 1"
+reason = "the TAP's copy of the fail bits is loaded only at the clk edge that sets fail at the end of a run, and no reset changes it; every run starts from a TAP request, and the TAP hides fail from the request until it has seen the request taken and fail cleared, so it sees fail set again, and captures the copy, only at a tck edge one tck period or more after the copy was loaded, however long tck stops"
 
 [[crossing]]
 scheme = "reset"

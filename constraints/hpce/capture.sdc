@@ -27,7 +27,7 @@ set_false_path -hold -from [get_ports trst_n]
 
 # TAP to core, scan mode and BIST request enter through synchronizers
 set_max_delay -ignore_clock_latency 640 -from [get_clocks tck] -to [get_clocks clk]
-# core to TAP, busy, pass and fail are synchronized, and the TAP's copy of the fail bits holds still while fail is set
+# core to TAP, the taken request, busy, pass and fail are synchronized, and the TAP's copy of the fail bits holds still while the TAP sees fail set
 set_max_delay -ignore_clock_latency 640 -from [get_clocks clk] -to [get_clocks tck]
 # TAP to core crossing, no hold check
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

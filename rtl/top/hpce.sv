@@ -51,6 +51,7 @@ module hpce (
   logic         test_mode;
   logic         bist_request_tck;
   logic         bist_request;
+  logic         bist_taken;
 
   logic         write_valid;
   logic [255:0] write_data;
@@ -133,6 +134,7 @@ module hpce (
     .tdo              (tdo),
     .scan_mode        (scan_mode),
     .bist_request     (bist_request_tck),
+    .bist_taken       (bist_taken),
     .bist_busy        (bist_busy),
     .bist_pass        (bist_pass),
     .bist_fail        (bist_fail),
@@ -345,6 +347,7 @@ module hpce (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .request        (bist_request),
+    .request_taken  (bist_taken),
     .busy           (bist_busy),
     .done           (bist_done),
     .pass           (bist_pass),

@@ -2,6 +2,7 @@ module hpce_bist_controller (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        request,
+  output logic        request_taken,
   output logic        busy,
   output logic        done,
   output logic        pass,
@@ -45,7 +46,6 @@ module hpce_bist_controller (
 
   state_t      state;
   logic        reset;
-  logic        request_seen;
   logic        start;
   logic [12:0] timer;
   logic [4:0]  in_flight;
@@ -73,15 +73,16 @@ module hpce_bist_controller (
     reset <= ~rst_n;
   end
 
-  // runs start on a rising edge of the request, which is tracked through a core reset so that a
-  // request still held by the TAP does not start a second run
-  assign start = request & ~request_seen;
+  // Runs start on a rising edge of the request, which is tracked through a core reset so that a
+  // request still held by the TAP does not start a second run. The TAP sees the request taken at the
+  // edge that starts the run and clears the outcome.
+  assign start = request & ~request_taken;
 
   // the count stops at 65,535, far above any run
   assign cycles = {16'd0, run_cycles};
 
   always_ff @(posedge clk) begin
-    request_seen <= request;
+    request_taken <= request;
   end
 
   // frames between the fifo input and the line

@@ -6,6 +6,7 @@ module hpce_tap (
   output logic        tdo,
   output logic        scan_mode,
   output logic        bist_request,
+  input  logic        bist_taken,
   input  logic        bist_busy,
   input  logic        bist_pass,
   input  logic        bist_fail,
@@ -62,6 +63,7 @@ module hpce_tap (
   logic        busy_seen;
   logic        pass_seen;
   logic        fail_seen;
+  logic        taken_seen;
   logic        request_pending;
   logic        done_view;
   logic        pass_view;
@@ -138,14 +140,21 @@ module hpce_tap (
     .q   (fail_seen)
   );
 
-  // A request that this TAP makes clears the outcome at once. The synchronizers still show the last
-  // outcome for two more edges, so it is hidden until they show it cleared.
+  hpce_sync u_sync_bist_taken (
+    .clk (tck),
+    .d   (bist_taken),
+    .q   (taken_seen)
+  );
+
+  // A request hides the last outcome until the core has taken it. The controller clears the outcome
+  // at the edge that takes the request, and the pending flag falls one tck edge after the taken flag
+  // is seen, so pass and fail have crossed by then, however long tck was stopped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request_pending <= 1'b0;
     end else if (state == UPDATE_DR && select_bist && dr_shift[0] && !bist_request) begin
       request_pending <= 1'b1;
-    end else if (!pass_seen && !fail_seen) begin
+    end else if (taken_seen) begin
       request_pending <= 1'b0;
     end
   end
