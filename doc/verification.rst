@@ -110,8 +110,8 @@ with ``line_first`` and ``line_last`` in place. The checks below are active in e
 
 A run ends with ``BENCH PASS`` as its last line when no check failed. A failure prints a ``BENCH FAIL`` line
 with the time, the cycle and the expected and actual values, and the run ends with an error. A watchdog ends
-any run that passes 40 us of simulated time, 60 us in the ``tap_reset`` and ``bist_status`` runs, or 100 us in
-the ``counters`` run.
+any run that passes 40 us of simulated time, 60 us in the ``bist_status`` run, 80 us in the ``tap_reset`` run
+or 100 us in the ``counters`` run.
 
 The bench's encoder model is compared with the reference vectors in the workload run before any traffic is
 sent, and the workload run sends the three vector frames first.
@@ -170,7 +170,7 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
        ``test_mode`` reads 0 in STATUS. A BIST run is requested on the idle block and ``trst_n`` is pulsed again
        during it. The run ends with pass after exactly 2,676 cycles, and its result is read through the TAP
        with the request bit shifted in as 1, which must start a new run. The run then continues with the
-       steps of ``bist_status``.
+       steps of ``bist_status`` and ``bist_tck_stop``.
      - Reset requirements for ``trst_n``.
    * - ``bist_status``
      - A run requested and polled through the TAP until it passes. The request bit is written 0 and then 1
@@ -180,6 +180,14 @@ A run is selected with ``+test=NAME``. ``+period_ns=P`` sets the ``clk`` period 
        capture edge, in steps of 5 ns, each after a passing run, must read that run's status
        (0x0000000006) or 0.
      - BIST status in the TAP at the start of a run and across ``rst_n``, the same as in STATUS.
+   * - ``bist_tck_stop``
+     - A run requested and polled through the TAP until it passes. The request bit is written 0 and then 1,
+       and ``tck`` is held low from the falling edge after that update for a random 3,500 to 8,500 ``clk``
+       cycles, so the whole run falls between two edges of ``tck``. Before ``tck`` runs again, BIST_CYCLES
+       must read 2,676 and STATUS must read busy 0, done 1 and pass 1. Scans from Run-Test/Idle with the
+       request bit at 1 then poll the BIST register, which must capture 0x0000000006 within four polls and
+       0 in any poll before. The request bit is written 0 at the end.
+     - BIST status in the TAP after ``tck`` was stopped across a whole run, the same as in STATUS.
    * - ``registers``
      - Every register. ID and CONFIG values (0x48504345 and 0x06400044), SLVERR and no effect on writes to read-only registers, SLVERR and
        read data 0 at five unmapped offsets, all 16 write strobes in each order of address and data, a read and

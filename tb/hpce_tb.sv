@@ -2037,6 +2037,65 @@ module hpce_tb;
     check_counters();
   endtask
 
+  localparam int TCK_STOP_MIN = 3500;
+  localparam int TCK_STOP_MAX = 8500;
+  localparam int TCK_STOP_POLLS = 4;
+
+  task automatic run_bist_tck_stop();
+    logic [39:0] status;
+    logic [31:0] value;
+    bit busy_seen;
+    int stop_cycles;
+    int polls;
+    longint stop_start;
+
+    // a first run, polled through the TAP
+    tap_bist(1'b0, status);
+    bist_request();
+    do begin
+      tap_bist(1'b1, status);
+    end while (status[1] !== 1'b1 && cycle - bist_request_cycle < BIST_LIMIT);
+    if (status !== BIST_PASSED) begin
+      fail($sformatf("the run before the tck stop ends with %h, expected %h", status, BIST_PASSED));
+    end
+
+    // Request cleared and raised again, then tck held low from the falling edge after the update, so
+    // that the whole run falls between two edges of tck.
+    tap_bist(1'b0, status);
+    bist_request();
+    @(negedge tck);
+    tck_running = 1'b0;
+    stop_start = cycle;
+    stop_cycles = $urandom_range(TCK_STOP_MAX, TCK_STOP_MIN);
+    wait_bist_done(stop_cycles, busy_seen);
+    reg_expect(REG_BIST_CYCLES, IDLE_BIST_CYCLES);
+    while (cycle - stop_start < stop_cycles) begin
+      @(posedge clk);
+    end
+    reg_read(REG_STATUS, value, OKAY);
+    if (value[2:0] !== 3'b110) begin
+      fail($sformatf("STATUS reads %h %0d cycles into the tck stop, expected busy 0, done 1 and pass 1", value,
+                     cycle - stop_start));
+    end
+
+    // polls with tck running again
+    tck_running = 1'b1;
+    polls = 0;
+    do begin
+      tap_bist(1'b1, status);
+      polls++;
+      if (status !== BIST_PASSED && status !== '0) begin
+        fail($sformatf("BIST register captures %h in poll %0d after the tck stop, expected 0 or %h", status,
+                       polls, BIST_PASSED));
+      end
+    end while (status !== BIST_PASSED && polls < TCK_STOP_POLLS);
+    if (status !== BIST_PASSED) begin
+      fail($sformatf("BIST register still captures %h %0d polls after a tck stop of %0d cycles, expected %h",
+                     status, polls, stop_cycles, BIST_PASSED));
+    end
+    tap_bist(1'b0, status);
+  endtask
+
   // FIFO_PEAK, judged from the ports alone
   localparam int FIFO_DEPTH = 512;
   localparam int PEAK_SETTLE = 64;
@@ -2456,7 +2515,9 @@ module hpce_tb;
     void'($value$plusargs("test=%s", name));
     if (name == "counters") begin
       limit_us = 100.0;
-    end else if (name == "tap_reset" || name == "bist_status") begin
+    end else if (name == "tap_reset") begin
+      limit_us = 80.0;
+    end else if (name == "bist_status") begin
       limit_us = 60.0;
     end
     #(limit_us * 1000.0);
@@ -2551,6 +2612,7 @@ module hpce_tb;
       "tap_reset": begin
         run_tap_reset();
         run_bist_status();
+        run_bist_tck_stop();
       end
       // sign-off takes twelve runs at most, so the registers run also takes FIFO_PEAK
       "registers": begin
@@ -2568,6 +2630,7 @@ module hpce_tb;
       "bist_late_last": run_bist_late_last();
       "line_reset_pulse": run_line_reset_pulse();
       "bist_status": run_bist_status();
+      "bist_tck_stop": run_bist_tck_stop();
       "test_mode_start": run_test_mode_start();
       "fifo_peak": run_fifo_peak();
       default: fail($sformatf("unknown test %s", test));
