@@ -285,7 +285,8 @@ run). The tester or the chip's test controller proceeds as follows:
 2. Shift the 40-bit BIST register with bit 0 at 1. The run starts at Update-DR, when the updated bit changes
    from 0 to 1 while no run is in progress. A bit left at 1 by an earlier run must first be written 0.
 3. Poll by shifting the register again with bit 0 at 1. It captures busy in bit 0, done in bit 1 and pass in
-   bit 2, and the fail bit of SRAM n in bit 4 + n. Pass and the fail bits read 0 until done is 1.
+   bit 2, and the fail bit of SRAM n in bit 4 + n. Pass and the fail bits read 0 until done is 1. ``tck``
+   can be stopped between the request and the polls for any time.
 
 The same result can be read over AXI in STATUS, BIST_FAIL_LO, BIST_FAIL_HI and BIST_CYCLES. SRAM numbers are
 given in the interface specification, section Registers. ``trst_n`` does not stop a run, and ``rst_n`` aborts

@@ -390,8 +390,11 @@ The BIST data register captures busy in bit 0, done in bit 1, pass in bit 2, 0 i
 in bits 39 to 4. Pass and the fail bits read as 0 until done is 1. Its bit 0 is the run request when updated,
 and a run starts on each change of the updated bit from 0 to 1 that arrives while no run is in progress. From
 such a change, done, pass and the fail bits read as 0 until a run ends. A capture after ``rst_n`` falls reads
-either the status from before the reset or the cleared one. The SCAN_MODE register sets ``test_mode`` when
-updated and captures its current value. Test-Logic-Reset, reached by ``trst_n`` or by TMS, clears SCAN_MODE and
+either the status from before the reset or the cleared one. The status reaches ``tck`` through synchronizers,
+so a capture shows a change of STATUS from the fourth rising edge of ``tck`` after it. After a request, a
+capture shows STATUS from the fifth rising edge of ``tck`` after the edge that sets busy. ``tck`` can be
+stopped for any time between scans. The SCAN_MODE register sets ``test_mode`` when updated and captures its
+current value. Test-Logic-Reset, reached by ``trst_n`` or by TMS, clears SCAN_MODE and
 the BIST request and selects IDCODE.
 
 ``test_mode`` reaches ``clk`` through a synchronizer of two rising-edge registers: an update of SCAN_MODE

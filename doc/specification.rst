@@ -376,11 +376,14 @@ Clocks, resets and modes
 
 ``axi_clk`` is derived from ``clk`` with a fixed phase, so paths between the two domains are synchronous and
 are timed. Only the TAP's ``tck`` domain is asynchronous. The test and BIST requests cross from ``tck`` into
-``clk`` through two-stage synchronizers. The BIST status crosses back as three flags, busy, pass and fail,
-each through a synchronizer of its own. Pass and fail never change together, so a capture sees a run's
-outcome either before or after a change. The fail bits come from a copy that changes only where fail rises,
-at least 2,676 cycles after fail was last cleared, and that a core reset leaves as it is, and the TAP takes them
-only while it sees fail.
+``clk`` through two-stage synchronizers. The BIST status crosses back as four flags, each through a
+synchronizer of its own: busy, pass, fail and the taken request, a registered copy of the request in ``clk``.
+A run starts at the edge where that copy rises, unless a run is in progress or the core is in reset. Pass and fail never change together, so a capture sees a run's outcome either
+before or after a change. The controller clears the outcome at the edge that takes a request, and the TAP
+hides it from the request until one ``tck`` edge after it sees the request taken, so it never shows an outcome
+from before the request, however long ``tck`` stops. The fail bits come from a copy that changes only where
+fail rises, and that a core reset leaves as it is. The TAP takes them only while it sees fail, which it can
+see only a ``tck`` period or more after the copy changed.
 
 .. list-table::
    :header-rows: 1
