@@ -407,7 +407,8 @@ BIST run
 
 A run proceeds as follows:
 
-1. The request crosses into ``clk`` and BIST busy is set.
+1. The request crosses into ``clk`` and BIST busy is set. Busy is set at the rising edge of ``clk`` after the
+   one from which the request acts, the third after the ``tck`` edge that made it.
 2. ``client_ready`` falls after the next ``client_last``. If no frame boundary comes within 4,096 cycles, the
    frame in progress is closed as a short frame. A frame that already has 474 beats is complete. It is not
    counted again, and its beats up to ``client_last`` are discarded after the run. With no frame in progress, a
