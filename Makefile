@@ -114,7 +114,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.stamp
 	$(call layout_stage,3_place,flow/lib/place.tcl,placement)
 
 # clock tree, timing and hold repair
-$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/$$*/setup.tcl flow/$$*/clock.tcl $(COMMON_SCRIPTS) flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.py $$(MACRO_VIEWS_$$*) FORCE
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.odb flow/$$*/setup.tcl flow/$$*/clock.tcl $(COMMON_SCRIPTS) flow/lib/clock.tcl flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_order.py $$(MACRO_VIEWS_$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(HOOKS) $(call constraint_files,$*),$(call layout_env,$*))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set srams [detach_clock_pins [insts_of_master $sram_master] clk]
 set clock_mux [$block findInst u_clock_reset.u_clock_mux.u_mux]
 set divider [$block findInst u_clock_reset.u_clock_div.u_div_reg]
-set test_clock [detach_clock_pins [list $clock_mux] A1]
+detach_clock_pins [list $clock_mux] A1
 detach_clock_pins [list $divider] CLK
 
 # trunk
@@ -81,14 +81,11 @@ clock_tree_synthesis -clk_nets [list [$root_net getName] [$axi_net getName] [$tc
 set_dont_use [concat $clock_cells $clock_root_cell]
 
 # pins back on the tree
-# The test clock input of the AXI clock mux joins the tree level with the partition clock pins.
-# In shift mode the AXI registers then see, through the mux and their own tree, about the latency
-# that the partitions add inside, and so line up with the core registers.
+# The test clock input of the AXI clock mux joins the root, as the divide-by-two register does, so
+# that in shift mode the AXI registers see the root, the mux and their own tree. Joined at the
+# partition clock pins instead, they were clocked 147 ps after the mean of clk at FF, and the hold
+# delay that this put on every AXI input left their setup in the mission mode 3.6 ps short at SS.
 attach_clock_pins $srams [clock_leaves $root_net] sram_clock
-set partition_clocks {}
-foreach name {u_partition0 u_partition1 u_partition2 u_partition3} {
-  lappend partition_clocks [[$block findInst $name] findITerm clk]
-}
-attach_clock_pins $test_clock [pin_drivers $partition_clocks] test_clock
+[$clock_mux findITerm A1] connect $root_net
 [$divider findITerm CLK] connect $root_net
 detailed_placement

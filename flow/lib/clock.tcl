@@ -104,20 +104,6 @@ proc attach_clock_pins {detached leaves prefix} {
   }
 }
 
-# the buffers that drive the given pins, as {inst x y}
-proc pin_drivers {iterms} {
-  set drivers {}
-  foreach iterm $iterms {
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        lassign [[$other getInst] getLocation] x y
-        lappend drivers [list [$other getInst] $x $y]
-      }
-    }
-  }
-  return $drivers
-}
-
 # A clock buffer of a trunk, placed by hand and kept as it is by later repairs. Returns its output net.
 proc add_clock_buffer {master_name name x y input_net} {
   set block [ord::get_db_block]
