@@ -7,7 +7,7 @@ four placed copies of the hardened partition, and the partition ``hpce_partition
 build results and are not committed. ``make handoff`` writes them from the layouts that sign-off judged,
 that is the files named in each level's sign-off configuration, together with the report of that run.
 
-In release 2.1 both levels come from the release build: the top from ``build/hpce``, judged by
+In release 2.2 both levels come from the release build: the top from ``build/hpce``, judged by
 ``signoff/hpce.toml`` in the run ``build/signoff/hpce``, and the partition from ``build/hpce_partition``,
 judged by its own run ``build/signoff/hpce_partition``. An engineering change on the released top has a
 sign-off configuration of its own, which ``HANDOFF_TOP_SIGNOFF`` then names.
@@ -173,7 +173,7 @@ Register map
 ============
 
 The map is generated from the RTL of the TAP, the BIST controller, the AXI register file and the top, taken
-from the design file of the top's sign-off configuration (``rtl/top`` for release 2.1). The IDCODE is
+from the design file of the top's sign-off configuration (``rtl/top`` for release 2.2). The IDCODE is
 taken from the TAP's part number and manufacturer parameters and from the VERSION parameter that selects
 the revision cells. The map is compared with the Zafran-HPCE interface, sections TAP, BIST run and
 Registers. The facts that both give must agree: instruction codes and data register lengths, the IDCODE and

@@ -236,7 +236,7 @@ Scan test
 
 Every register of the partitions is on a scan chain. At the top, the TAP's registers, the divide-by-two
 register and the synchronizers of the resets, of ``test_mode`` and of the BIST request are left off the
-chains, 77 flops in all. The 72 chains match the tester's 72 channels, and a chain's ``scan_in`` and
+chains, 79 flops in all. The 72 chains match the tester's 72 channels, and a chain's ``scan_in`` and
 ``scan_out`` carry the same channel number.
 
 .. list-table::
@@ -305,7 +305,7 @@ field reads 0 in the hardened block.
 Metal-only changes
 ==================
 
-The IDCODE version of releases 2.0 and 2.1 is 3 (0x34850001). Its four bits come from revision cells at the top, a
+The IDCODE version of releases 2.0 to 2.2 is 3 (0x34850001). Its four bits come from revision cells at the top, a
 tie-high and a tie-low cell for each bit B, ``u_tap.u_revision.u_bitB_high`` (TIEHIx1) and
 ``u_tap.u_revision.u_bitB_low`` (TIELOx1), which stand side by side next to the TAP's data register. Bits 0
 and 1 are on their tie-high cells and bits 2 and 3 on their tie-low cells, and the unused cell of each pair
@@ -322,7 +322,7 @@ and must not remove them as unloaded logic.
 Figures
 =======
 
-The figures below were measured on the layouts and netlists of release 2.1, by the run named (R26). Each is
+The figures below were measured on the layouts and netlists of release 2.2, by the run named (R27). Each is
 measured again on the release build.
 
 .. list-table::
@@ -335,36 +335,36 @@ measured again on the release build.
      - run
    * - insertion delay, ``clk``
      - 645 ps
-     - 575.6 ps
-     - R26 layout, flat timing
+     - 552.8 ps
+     - R27 layout, flat timing
    * - insertion delay, AXI clock
      - 765 ps
-     - 657.7 ps
-     - R26 layout, flat timing
+     - 689.4 ps
+     - R27 layout, flat timing
    * - skew within a partition
      - 60 ps
      - 27.7 ps
-     - R26 layout
+     - R27 layout
    * - skew across partitions
      - 120 ps
-     - 42.5 ps
-     - R26 layout, flat timing
+     - 39.0 ps
+     - R27 layout, flat timing
    * - static IR drop of the top (estimate)
      - 1.9%
-     - 1.12% (7.07 mV, VSS); 1.03% (6.50 mV, VDD)
-     - R26 sign-off
+     - 1.12% (7.07 mV, VSS); 1.03% (6.49 mV, VDD)
+     - R27 sign-off
    * - static IR drop of the partition (estimate)
      - 0.5%
      - 0.285% (1.79 mV)
-     - R26 sign-off
+     - R27 sign-off
    * - partition chain length
      - 2% from the mean
      - 1,127 and 1,128 flops
-     - R26 layout
+     - R27 layout
    * - top chain length
      - 2% from the mean
-     - 459 and 460 flops
-     - R26 layout
+     - 460 flops each
+     - R27 layout
    * - channels whose ``scan_out`` is inverted
      -
      - as the hand-off's scan chain description gives
@@ -372,4 +372,4 @@ measured again on the release build.
    * - BIST cycles in mid-traffic, final netlists
      - 20,000
      - 3,981
-     - R26 netlists
+     - R27 netlists

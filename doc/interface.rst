@@ -302,7 +302,7 @@ bits 2:0, BIST_FAIL_LO, BIST_FAIL_HI and BIST_CYCLES read 0, also after a finish
 SCRATCH reset to 0 with ``axi_aresetn``.
 
 FIFO_PEAK is new in release 1.2. In earlier releases offset 0x030 is unmapped. The IDCODE version is 1 in
-releases 1.0 and 1.1, 2 in release 1.2 and 3 in releases 2.0 and 2.1.
+releases 1.0 and 1.1, 2 in release 1.2 and 3 in releases 2.0 to 2.2.
 
 Writes honour ``wstrb``. A read or write of an unmapped offset, and a write to a read-only register, give
 SLVERR and have no effect (a read returns 0). The read and write channels are independent, and the write

@@ -531,7 +531,11 @@ The partition's tree is built from its clock pin at the middle of the south edge
 take its insertion delay from about 275 ps to about 230 ps. At the top, the trunk from the clock pin to the
 root at the centre and the root buffer are SLVT, since every register shares them. The top's branches stay
 LVT: built in SLVT they arrived less evenly at the fast corner, and hold repair needed half as many buffers
-again. The SLVT cells are freed from the bar on SLVT for the tree builder alone.
+again. The SLVT cells are freed from the bar on SLVT for the tree builder alone. The test input of the AXI
+clock mux hangs on the root output, as the divide-by-two register does, so that in shift mode the AXI
+registers are clocked through the root, the mux and their own tree, 72 ps after the mean of the core
+registers at FF in the R27 layout. Hold repair then adds little delay to the AXI inputs, whose setup in the
+mission mode has little slack.
 
 The skew among the top's own ``clk`` registers is at most 60 ps, taken like the other skew limits as the
 spread of the late arrivals, at SS and at FF. The divide-by-two register is left out, because it hangs on
@@ -709,7 +713,7 @@ its net is the output of one of them while the other's output is open. Synthesis
 name. After global placement each bit's unused cell is moved beside the used one, and both are marked
 do-not-touch with their nets, so that the pair stands together next to the capture logic of the TAP's data
 register. A metal-only change then sets the version by moving each bit's connection to the other cell of its
-pair. Releases 2.0 and 2.1 read version 3 (0x34850001): bits 0 and 1 on their tie-high cells, bits 2 and 3 on their
+pair. Releases 2.0 to 2.2 read version 3 (0x34850001): bits 0 and 1 on their tie-high cells, bits 2 and 3 on their
 tie-low cells.
 
 Engineering changes

@@ -280,7 +280,7 @@ Mutants
 Sign-off draws mutants over the RTL of each level and runs the bench against each one: 30 over all logic
 and 20 more in control logic, at each level (``signoff run signoff/NAME.toml --only mutants``). The
 partition's draw is judged with this bench too, on ``dut.u_partition0``, with every partition carrying the
-mutant. The survivors below are those of the default draws on the RTL of release 2.1, with FIFO_PEAK and the
+mutant. The survivors below are those of the default draws on the RTL of release 2.2, with FIFO_PEAK and the
 revision cells. None of them is caught, and none can be. Each was checked in three ways, with the tools in
 ``tests/mutants``, which ``make check-mutant-evidence`` runs (see Running the evidence below).
 
@@ -841,8 +841,8 @@ partition's target takes about 12 s and the top's about 35 s, chain traces inclu
 Results
 -------
 
-The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.1
-(run R26, partition DEF 8168e71349e80d3b and top DEF d3ee1dab246b4cb1).
+The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the final DEFs of release 2.2
+(run R27, partition DEF 8168e71349e80d3b and top DEF 292d29799cbd829a).
 
 .. list-table::
    :header-rows: 1
@@ -852,7 +852,7 @@ The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the 
      - top
    * - islands, spare cells
      - 16, 736
-     - 34, 351
+     - 34, 354
    * - farthest row point from an island centre
      - 35.5 um (96,411 points on 1,581 rows)
      - 37.0 um (219,682 points on 2,900 rows)
@@ -861,29 +861,29 @@ The figures come from the two level targets with ``CHECK_STAGE=6_final`` on the 
      - 36.9 to 37.7 um
    * - farthest row point from a spare flop
      - 36.1 um
-     - 216.8 um
+     - 204.0 um
    * - tied inputs, open outputs
      - 1,344, 592
-     - 623, 306
+     - 626, 306
    * - islands with spare flops
      - 16 of 16
-     - 11 of 34
+     - 14 of 34
    * - spare flops on ``clk``, on the AXI clock
      - 80, 0
-     - 10, 1
+     - 12, 2
    * - spare flops on the chains
      - 80 of 80
-     - 11 of 11
+     - 14 of 14
    * - misses
      - 0
      - 0
 
-The top's 22 islands without flops lie where fewer than 8 working flops stand within 20 um (the south
+The top's 20 islands without flops lie where fewer than 8 working flops stand within 20 um (the south
 corridor, the outer ends of the strips and parts of the spine), and the build's list
-(``reports/spare_flops_removed.txt``) names their flops. The AXI-clocked flop is that of island 23, 5.2 um from an
+(``reports/spare_flops_removed.txt``) names their flops. The AXI-clocked flops are those of islands 0 and 23, at most 7.1 um from an
 AXI register.
 
-The revision cells of the top read version 3, each pair 0.16 um apart and next to the flop of
+The revision cells of the top read version 3, each pair 0.16 to 0.31 um apart and next to the flop of
 ``u_tap.dr_shift`` that captures its bit:
 
 .. list-table::
@@ -896,24 +896,24 @@ The revision cells of the top read version 3, each pair 0.16 um apart and next t
      - nearest ``u_tap.dr_shift`` flop
    * - 0
      - high
-     - (276.67, 183.19)
-     - (276.83, 183.19)
-     - 0.7 um
+     - (276.02, 192.11)
+     - (276.18, 192.11)
+     - 0.6 um
    * - 1
      - high
-     - (277.10, 184.00)
-     - (277.26, 184.00)
-     - 0.3 um
+     - (276.24, 193.19)
+     - (276.40, 193.19)
+     - 0.6 um
    * - 2
      - low
-     - (276.83, 185.62)
-     - (276.99, 185.62)
-     - 0.8 um
+     - (275.16, 192.38)
+     - (275.32, 192.38)
+     - 0.7 um
    * - 3
      - low
-     - (275.59, 186.44)
-     - (275.43, 186.44)
-     - 0.8 um
+     - (270.51, 189.13)
+     - (270.35, 189.41)
+     - 0.6 um
 
 Failing inputs
 --------------
