@@ -41,3 +41,4 @@ last sign-off run of each level are kept by sign-off in ``signoff.csv``.
    R24, both, "release build; partition sign-off; ECO 1 of the top (FIFO_PEAK, IDCODE 2) and its frozen sign-off; own checks on the ECO; DRC on four more draws a level", +40.9 (partition); +34.4 (ECO top); +13.2 (flat), 0, +12.7 (partition); +10.6 (ECO top); +12.1 (flat FF), 0, 0, "12,833 and 2,552", `r24_eco1.rst <r24_eco1.rst>`_
    R25, both, "release 2.0: make signoff from a clean checkout (161 min), sign-off recorded; own checks with spare cells; equivalence; mutant evidence; hand-off", +38.6 (partition); +28.6 (top); +19.2 (flat), 0, +13.4 (partition); +12.2 (top); +12.2 (flat FF), 0, 0, "12,995 and 2,636", `r25_release2.rst <r25_release2.rst>`_
    R26, both, "release 2.1: line data and BIST status mended; top laid out again; make signoff from a clean checkout, sign-off recorded; own checks; equivalence; mutant evidence; hand-off", +38.6 (partition); +39.1 (top); +30.9 (flat), 0, +13.4 (partition); +11.8 (top); +11.9 (flat FF), 0, 0, "12,995 and 2,638", `r26_release2_1.rst <r26_release2_1.rst>`_
+   R27, both, "release 2.2: TAP BIST status after a stopped tck; AXI clock mux test input on the root; top laid out again; make signoff from a clean checkout, sign-off recorded; own checks; equivalence; mutant evidence; hand-off", +38.6 (partition); +30.0 (top); +16.7 (flat), 0, +13.4 (partition); +12.5 (top); +12.6 (flat FF), 0, 0, "12,995 and 2,564", `r27_release2_2.rst <r27_release2_2.rst>`_

@@ -2,19 +2,19 @@ name,figure,value
 hpce,bench_bist_cycles,3981
 hpce,bench_frame_cycles,511
 hpce,bench_latency_cycles,1796
-hpce,cell_area_um2,2637.65
+hpce,cell_area_um2,2563.89
 hpce,core_area_um2,232240
 hpce,die_area_um2,234369
-hpce,excepted_endpoints,5360
+hpce,excepted_endpoints,5370
 hpce,exceptions,61
-hpce,hold_slack_ns,0.011816
+hpce,hold_slack_ns,0.012493
 hpce,max_delays_ns,11.92
 hpce,period_ns,0.64
-hpce,power_mw,499.124
-hpce,setup_slack_ns,0.039101
-hpce,synth_cells,10427
-hpce,timed_endpoints,47254
-hpce,wire_length_um,451220
+hpce,power_mw,498.722
+hpce,setup_slack_ns,0.030049
+hpce,synth_cells,10621
+hpce,timed_endpoints,47289
+hpce,wire_length_um,449631
 hpce_partition,bench_bist_cycles,3981
 hpce_partition,bench_frame_cycles,511
 hpce_partition,bench_latency_cycles,1796
