@@ -42,15 +42,30 @@ hold buffers than release 2.1 (2,282 after the tree against 1,710):
 Most of the 313 ps of buffers on the AXI paths were hold buffers for shift mode. There the AXI registers
 are clocked through the test input of the AXI clock mux, which hung on a copy of a partition clock pin's
 driver: at FF they were clocked 147 ps after the mean of ``clk`` that their inputs' budget counts from, so
-hold repair put that delay on every AXI input, and the mission mode's setup paid for it at SS. A price of
-area raised from the default to 20 in the routed repair, and more rounds of it, left the miss where it was
-(trials, not kept). The test input now joins the root, as the divide-by-two register does. In a trial
-layout the AXI registers came 72 ps after the mean in shift at FF, the hold buffers after the tree fell to
-1,810, and the top met its own timing by +16.4 ps, every AXI path by more than +49 ps.
+hold repair put that delay on every AXI input, and the mission mode's setup paid for it at SS. The test
+input now joins the root, as the divide-by-two register does. In a trial layout the AXI registers came 72
+ps after the mean in shift at FF, the hold buffers after the tree fell to 1,810, and the top met its own
+timing by +16.4 ps, every AXI path by more than +49 ps.
 
 The last endpoint below the 30 ps repair margin is ``u_client_if.ready_q`` from ``client_valid`` (+16.4 ps):
 its register sits on a leaf 45 ps earlier than the mean clock arrival, and the repair found no step that
-paid for itself there.
+paid for itself there. Other trials, none of them kept, from the layouts named:
+
+.. csv-table::
+   :header: trial, started from, "top's own setup, final"
+   :widths: 50, 30, 20
+
+   "none (first layout of the new RTL)", synthesis, -3.6 ps
+   "price of area 20 in the routed repair", "first layout, routing", -4.8 ps
+   "price of area 20 in every repair", "first layout, placement", +31.1 ps
+   "test input on the root (kept)", "first layout, clock tree", +16.4 ps
+   "test input on the root, price of area 20 in the routed repair", "kept layout, routing", +16.4 ps
+   "test input on the root, more rounds of routed repair", "kept layout, routing", +16.4 ps
+
+The trial with the higher price of area in every repair met the 30 ps margin with the old test clock input,
+but its result was read only after the release run had started, and it was neither combined with the new
+input nor checked further (flat timing, hold buffers, sign-off). It stays a lead for the next layout of the
+top.
 
 Clean make signoff
 ------------------
@@ -127,7 +142,9 @@ Open
 
 - No bench run drives a failing die with ``tck`` stopped across the run. The fail path of the TAP's view
   rests on the argument in the specification, not on a simulation, and the bench's SRAM model has no faults.
-- The top's setup margin of 30 ps is not reached at ``u_client_if.ready_q`` (+16.4 ps in the flow).
+- The top's setup margin of 30 ps is not reached at ``u_client_if.ready_q`` (+16.4 ps in the flow). A trial
+  with a higher price of area in every repair reached +31.1 ps with the old test clock input and was not
+  followed up.
 - The top's DRC rests on the default draw of windows.
 - The duplicates listing shows a new small repeat: the first run polled through the TAP, written out in both
   BIST status steps of the bench.

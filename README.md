@@ -90,7 +90,9 @@ Open items:
 - The top's DRC rests on sign-off's default draw of windows (480 of 2,400).
 - The top's setup is repaired to a 30 ps margin, and one endpoint stays below it: `u_client_if.ready_q` from
   `client_valid` at +16.4 ps in the flow, whose register sits on a leaf 45 ps before the mean clock arrival.
-  Flat timing gives +16.7 ps in the capture, memory test and JTAG modes, against +30.9 ps in release 2.1.
+  Flat timing gives +16.7 ps in the capture, memory test and JTAG modes, against +30.9 ps in release 2.1. A
+  trial layout with a higher price of area in every repair reached +31.1 ps with the old test clock input; it
+  was not combined with the new one nor checked further (R27).
 - No bench run drives a failing die with `tck` stopped across the run: the fail path of the TAP's view is
   argued in the specification (section Clocks, resets and modes), not simulated.
 - The duplicates listing shows one new small repeat: the bench's first passing run polled through the TAP,
