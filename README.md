@@ -115,8 +115,9 @@ The design is built and checked by make from this checkout and the installed too
 | `make handoff` | the hand-off views (`doc/handoff.rst`) |
 
 `make ci` took 36.3 minutes from a clean clone of commit 980a3e5 on this machine's 15 cores, with an empty
-HOME, beside R27's sign-off runs, and exited 0 (earlier commits: 30.3 minutes for d973436 with nothing beside
-it, 29.9 minutes for ab0c361 and 29.0 minutes for bc57835 beside a sign-off run). `make signoff` from a clean
+HOME, beside R27's sign-off runs, and exited 0, and 27.6 minutes for 6425986 (documents and records after it)
+with nothing beside it (earlier commits: 30.3 minutes for d973436 with nothing beside it, 29.9 minutes for
+ab0c361 and 29.0 minutes for bc57835 beside a sign-off run). `make signoff` from a clean
 checkout of commit 980a3e5 (R27) ran for 182 minutes (largest process 22 GB), with SIGNOFF PASS at both levels, every own check
 passing, the mutant survivors' evidence passing and the hand-off written, and exited 0. Release
 2.1's run (R26) took 172 minutes and release 2.0's (R25) 161 minutes. CI runs the flow to the final
